@@ -1,0 +1,17 @@
+// ============================================================================
+// acl_sync.sv : two-flop level synchronizer
+// ============================================================================
+module acl_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule

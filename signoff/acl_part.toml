@@ -1,0 +1,36 @@
+# ============================================================================
+# acl_part.toml : sign-off configuration of the tree-level partition
+# ============================================================================
+include = "signoff/acl_part.limits.toml"
+design  = "designs/acl_part.json"
+
+[files]
+synth = "build/part/1_synth.v"
+odb   = "build/part/6_final.odb"
+gds   = "build/part/6_final.gds"
+
+# Node memory
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/acl_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acl_part.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement, so the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "static"
+from   = ["level_id*"]
+reason = "tied at the top to the partition's tree level"

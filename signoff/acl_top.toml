@@ -1,0 +1,47 @@
+# ============================================================================
+# acl_top.toml : sign-off configuration of the engine top
+# ============================================================================
+include = "signoff/acl_top.limits.toml"
+design  = "designs/acl_top.json"
+patience = 4
+
+[files]
+synth = "build/top/1_synth.v"
+odb   = "build/top/6_final.odb"
+gds   = "build/top/6_final.gds"
+
+# Node memory, inside every partition
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Hardened partition
+[[macro]]
+name = "acl_part"
+lef  = "build/part/views/acl_part.lef"
+gds  = "build/part/6_final.gds"
+lib  = { slow = "build/part/views/acl_part_slow.lib", typical = "build/part/views/acl_part_typical.lib", fast = "build/part/views/acl_part_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/acl_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acl_top.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chains are stitched after placement, so the RTL ties their outputs low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "reset pins, each sampled by a two-flop synchronizer in its own domain"
+

@@ -744,11 +744,13 @@ def run_errors(nb, seed):
     prog.corr()
 
     # Register map corners
-    for addr in (m.REG_ID, m.REG_STATUS, m.REG_ALLOC, m.REG_CORRECTED,
-                 m.REG_RDATA, m.REG_RDATA + 7):
+    for addr in (m.REG_ID, m.REG_STATUS, m.REG_ALLOC, m.REG_RDATA,
+                 m.REG_RDATA + 7):
         before = prog.engine.reg_read(addr)
         prog.wr(addr, 0x5A5A5A5A)
         prog.rd(addr, before)
+    prog.wr(m.REG_CORRECTED, 0x5A5A5A5A)
+    prog.corr()
     for addr in (0x0007, 0x000F, 0x0020, 0x00FF, 0x1000, 0xFFFF):
         prog.wr(addr, 0xFFFFFFFF)
         prog.rd(addr, 0)
@@ -842,20 +844,20 @@ def run_reg_reset(nb, seed):
         kind = step % 4
         value = rng.getrandbits(32)
         prog.reg_reset(RRST_MIN, delay=step)
-        if kind == 0:
+        if kind in (0, 3):
             prog.wr(m.REG_WDATA, value, flags=FLAG_ABANDON)
+            prog.wait_reset()
             prog.rd(m.REG_WDATA, value, alt=last)
         elif kind == 1:
             prog.rd(m.REG_ID, flags=FLAG_ABANDON)
+            prog.wait_reset()
             prog.rd(m.REG_WDATA, last)
             value = last
-        elif kind == 2:
+        else:
             prog.rd(m.REG_STATUS, flags=FLAG_ABANDON)
+            prog.wait_reset()
             prog.rd(m.REG_STATUS)
             value = last
-        else:
-            prog.wr(m.REG_WDATA, value, flags=FLAG_ABANDON)
-            prog.rd(m.REG_WDATA, value, alt=last)
         prog.wr(m.REG_WDATA, value)
         last = value
         prog.wait(rng.randrange(20))

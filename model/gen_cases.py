@@ -40,6 +40,7 @@ OP_NOTE = 0x0F
 FLAG_PHASE = 0x01
 FLAG_ABANDON = 0x02
 FLAG_AT_RAISE = 0x04
+FLAG_SHOW = 0x08
 
 UNKNOWN_RESULT = 0xFFFFFFFF
 CRST_MIN = 16
@@ -487,7 +488,7 @@ def setup_tree(prog, rng, specs):
 # ----------------------------------------------------------------------------
 def run_workload(nb, seed):
     rng = random.Random(seed)
-    prog = Program("workload", nb, key_table(rng, 256), 400)
+    prog = Program("workload", nb, key_table(rng, 256), 60)
     prog.config()
     tree_a = setup_tree(prog, rng, deep_specs(rng, nb, 1, 2, 0.05, True))
 
@@ -518,7 +519,7 @@ def run_workload(nb, seed):
 
 def run_idle(nb, seed):
     rng = random.Random(seed)
-    prog = Program("idle", nb, key_table(rng, 64), 200)
+    prog = Program("idle", nb, key_table(rng, 64), 25)
     prog.config()
     setup_tree(prog, rng, narrow_specs(rng, nb))
     prog.keys_batch(0, 64)
@@ -532,7 +533,7 @@ def run_idle(nb, seed):
 
 def run_update(nb, seed):
     rng = random.Random(seed)
-    prog = Program("update", nb, key_table(rng, 128), 400)
+    prog = Program("update", nb, key_table(rng, 128), 45)
     prog.config()
     specs = deep_specs(rng, nb, 1, 1, 0.0, False)
     tree_a = setup_tree(prog, rng, specs)
@@ -549,7 +550,7 @@ def run_update(nb, seed):
     tree_a.retire_own(4)
     prog.rd(m.REG_STATUS)
     prog.commit(tree_b.root)
-    prog.rd(m.REG_STATUS)
+    prog.rd(m.REG_STATUS, flags=FLAG_SHOW)
     prog.settle()
     prog.rd(m.REG_STATUS)
 
@@ -580,7 +581,11 @@ def run_update(nb, seed):
     for level, base, size in tree_c.own_blocks():
         if (level, base) != (live_level, live_base):
             prog.retire(level, base, size)
+
+    # A second COMMIT while busy is withheld until the fold
     prog.commit(tree_d.root)
+    prog.commit(tree_d.root)
+    prog.rd(m.REG_STATUS)
     prog.settle()
     prog.wait(100)
     prog.stream_off()
@@ -616,7 +621,7 @@ def run_errors(nb, seed):
             keys.append(m.make_key(fields))
             key_case.append(index)
     extra = [random_key(rng) for _ in range(8)]
-    prog = Program("errors", nb, keys + extra, 400)
+    prog = Program("errors", nb, keys + extra, 75)
     prog.config()
 
     # No live root after reset
@@ -767,7 +772,7 @@ def run_errors(nb, seed):
 
 def run_core_reset(nb, seed):
     rng = random.Random(seed)
-    prog = Program("core_reset", nb, key_table(rng, 64), 400)
+    prog = Program("core_reset", nb, key_table(rng, 64), 45)
     prog.config()
     tree = setup_tree(prog, rng, narrow_specs(rng, nb))
     prog.stream_on(0, 64)
@@ -825,7 +830,7 @@ def run_core_reset(nb, seed):
 
 def run_reg_reset(nb, seed):
     rng = random.Random(seed)
-    prog = Program("reg_reset", nb, key_table(rng, 64), 400)
+    prog = Program("reg_reset", nb, key_table(rng, 64), 40)
     prog.config()
     tree_a = setup_tree(prog, rng, narrow_specs(rng, nb))
     tree_b = Tree(prog, rng, narrow_specs(rng, nb))
@@ -874,7 +879,8 @@ def run_reg_reset(nb, seed):
     prog.commit(tree_b.root)
     prog.rd(m.REG_STATUS)
     for n in range(8):
-        prog.rd(m.REG_RDATA + n, new_rdata[n], alt=old_rdata[n])
+        prog.rd(m.REG_RDATA + n, new_rdata[n], alt=old_rdata[n],
+                flags=FLAG_SHOW if n == 0 else 0)
     prog.settle()
     prog.rd(m.REG_STATUS)
     prog.wait(100)
@@ -885,7 +891,7 @@ def run_reg_reset(nb, seed):
 
 def run_min_reset(nb, seed):
     rng = random.Random(seed)
-    prog = Program("min_reset", nb, key_table(rng, 32), 300)
+    prog = Program("min_reset", nb, key_table(rng, 32), 25)
     prog.config()
     tree = setup_tree(prog, rng, narrow_specs(rng, nb))
     prog.stream_on(0, 32)
@@ -923,7 +929,7 @@ def run_min_reset(nb, seed):
 
 def run_review(nb, seed):
     rng = random.Random(seed)
-    prog = Program("review", nb, key_table(rng, 32), 400)
+    prog = Program("review", nb, key_table(rng, 32), 60)
     prog.config()
     quiet = 120
 
@@ -1032,7 +1038,7 @@ def run_splits(nb, seed):
         fields[field_b] = values[b_pos] if values[b_pos] is not None \
             else rng.randrange(0x100, 0xFF00)
         keys.append(m.make_key(fields))
-    prog = Program("splits", nb, keys, 400)
+    prog = Program("splits", nb, keys, 65)
     prog.config()
 
     # Root selects a group of eight splits with field 19, then field 0
@@ -1115,34 +1121,39 @@ def run_splits(nb, seed):
 
 
 def run_fold_alloc(nb, seed):
-    """ALLOC meeting the fold at one level, swept over the drain end."""
+    """ALLOC meeting the fold at one level, swept over the drain end.
+
+    Every ALLOC finds a free node below the node that the fold frees, so its
+    answer is the same on either side of the fold.
+    """
     rng = random.Random(seed)
-    prog = Program("fold_alloc", nb, key_table(rng, 32), 600)
+    prog = Program("fold_alloc", nb, key_table(rng, 32), 60)
     prog.config()
     tree = setup_tree(prog, rng, narrow_specs(rng, nb))
     level = 6
-    low = prog.alloc(level, 6)
-    assert low == 64
-    pool = list(range(256, 512))
-    retired_total = 0
-    for step in range(44):
+    prog.count_free(level)
+    steps = 44
+    for node in range(128, 128 + steps):
+        prog.retire(level, node, 0)
+    prog.commit(tree.root)
+    prog.settle()
+    for step in range(steps):
+        victim = 300 + step
         prog.stream_on(0, 32)
         prog.wait(40)
-        prog.stream_off(drain=0)
-        prog.wait(step)
-        victim = pool.pop(0)
-        if prog.engine.is_free(level, victim):
-            prog.alloc(level, 0)
         prog.retire(level, victim, 0)
-        retired_total += 1
-        prog.commit(tree.root)
-        prog.alloc(level, 0)
+        if step % 2 == 0:
+            prog.commit(tree.root)
+            assert prog.alloc(level, 0) == 128 + step
+            prog.stream_off(drain=0)
+        else:
+            prog.stream_off(drain=0)
+            prog.wait(step // 2)
+            prog.commit(tree.root)
+            assert prog.alloc(level, 0) == 128 + step
         prog.settle()
     prog.rd(m.REG_STATUS)
-    del retired_total
-    expected = bin(prog.engine.free[level]).count("1")
-    assert prog.count_free(level) == expected
-    prog.alloc(level, 0)
+    assert prog.count_free(level) == steps
     prog.stream_on(0, 32)
     prog.wait(100)
     prog.stream_off()

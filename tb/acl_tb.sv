@@ -28,6 +28,7 @@ module acl_tb;
   localparam logic [7:0] FLAG_PHASE    = 8'h01;
   localparam logic [7:0] FLAG_ABANDON  = 8'h02;
   localparam logic [7:0] FLAG_AT_RAISE = 8'h04;
+  localparam logic [7:0] FLAG_SHOW     = 8'h08;
 
   localparam int LATENCY     = 36;
   localparam int CRST_MIN    = 16;
@@ -202,6 +203,12 @@ module acl_tb;
   real     window_pct;
   int      corr_sum;
   longint  results_seen;
+  longint  results_open;
+  longint  results_dropped;
+  longint  results_kept;
+  longint  results_late;
+  int      ack_min;
+  int      ack_max;
 
   function automatic logic [15:0] tag_of(input longint n);
     logic [31:0] product;
@@ -236,6 +243,11 @@ module acl_tb;
       end
       fail($sformatf("key %0d tag %04h result error %0d rule %04h, not expected in phases %0d..%0d (lowest allowed %0d)",
                      head.index, head.tag, res_error, res_rule, head.lo, head.hi, min_phase));
+    end
+    if (head.hi > head.lo) begin
+      results_open++;
+      if (chosen > head.lo)
+        results_late++;
     end
     min_phase = chosen;
     expect_word = exp_mem[chosen * num_keys + head.index];
@@ -288,8 +300,10 @@ module acl_tb;
     // leave, because the partitions register the reset once more.
     if (checks_on && !failed) begin
       if (crst_active && cycle == crst_fall + 4) begin
-        while (pending_q.size() > 0 && pending_q[0].due >= cycle)
+        while (pending_q.size() > 0 && pending_q[0].due >= cycle) begin
           void'(pending_q.pop_front());
+          results_dropped++;
+        end
         corr_sum = 0;
       end
       if (res_valid === 1'b1) begin
@@ -299,13 +313,17 @@ module acl_tb;
                          pending_q.size() > 0 ? pending_q[0].due : -1, cycle));
         head = pending_q.pop_front();
         check_result(head);
+        if (crst_active && cycle >= crst_fall + 2)
+          results_kept++;
         if (LATENCY > max_latency)
           max_latency = LATENCY;
       end else if (res_valid !== 1'b0) begin
         fail("res_valid unknown");
       end else if (pending_q.size() > 0 && pending_q[0].due == cycle) begin
-        if (crst_active && cycle >= crst_fall + 2 && cycle <= crst_fall + 3)
+        if (crst_active && cycle >= crst_fall + 2 && cycle <= crst_fall + 3) begin
           void'(pending_q.pop_front());
+          results_dropped++;
+        end
         else
           fail($sformatf("missing result for key %0d tag %04h accepted in cycle %0d",
                          pending_q[0].index, pending_q[0].tag, pending_q[0].due - LATENCY));
@@ -434,6 +452,7 @@ module acl_tb;
                             input bit may_abandon, output logic [31:0] rdata,
                             output bit abandoned);
     bit node_op;
+    int waited;
     abandoned = 1'b0;
     rdata     = 32'h0;
     if ($realtime != idle_edge_time)
@@ -455,8 +474,10 @@ module acl_tb;
       node_op_open = 1'b1;
     end
 
+    waited = 0;
     forever begin
       @(negedge reg_clk);
+      waited++;
       if (rrst_active) begin
         abandoned = 1'b1;
         break;
@@ -485,6 +506,10 @@ module acl_tb;
         fail($sformatf("node operation %08h acknowledged without taking a key slot", data));
       node_op_open = 1'b0;
       slot_allow   = 0;
+      if (waited < ack_min)
+        ack_min = waited;
+      if (waited > ack_max)
+        ack_max = waited;
       forever begin
         @(negedge reg_clk);
         if (rrst_active) begin
@@ -576,6 +601,8 @@ module acl_tb;
           if (!abandoned && (rdata & mask) != data && (rdata & mask) != alt)
             fail($sformatf("op %0d: read %04h gave %08h, expected %08h (or %08h) under mask %08h",
                            pc - 1, addr, rdata, data, alt, mask));
+          if (flags & FLAG_SHOW)
+            $display("NOTE op %0d: read %04h gave %08h", pc - 1, addr, rdata);
         end
 
         OP_POLL: begin
@@ -748,6 +775,12 @@ module acl_tb;
     max_latency    = 0;
     corr_sum       = 0;
     results_seen   = 0;
+    results_open   = 0;
+    results_dropped = 0;
+    results_kept   = 0;
+    results_late   = 0;
+    ack_min        = 1000000;
+    ack_max        = 0;
     ack_prev       = 1'b0;
     access_write   = 1'b0;
     idle_edge_time = -1.0;
@@ -818,6 +851,13 @@ module acl_tb;
       $display("FIGURE lookup_latency_cycles %0d", max_latency);
     end
     $display("NOTE %0d results checked, %0d clk cycles", results_seen, cycle);
+    $display("NOTE %0d results around an update, %0d of them in the later phase",
+             results_open, results_late);
+    if (results_dropped + results_kept > 0)
+      $display("NOTE core resets discarded %0d keys, %0d results left after the reset rose",
+               results_dropped, results_kept);
+    $display("NOTE register access %0d to %0d reg_clk cycles from request to acknowledge",
+             ack_min, ack_max);
     if (!failed) begin
       $display("BENCH PASS");
       $finish;

@@ -1,0 +1,68 @@
+# ============================================================================
+# part.mk : partition flow stages for acl_part
+# ============================================================================
+PART_BUILD := build/part
+PART_LOGS  := $(PART_BUILD)/logs
+
+PART_RTL := rtl/acl_pkg.sv $(sort $(wildcard rtl/acl_part*.sv)) rtl/acl_secded_dec.sv \
+            rtl/acl_clock_gate.sv rtl/acl_sync.sv rtl/acl_sram.sv
+PART_SDC := constraints/acl_part.sdc
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/part/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+$(PART_BUILD)/synth.sum: FORCE
+	@$(call update_sum,$(PART_RTL) $(FLOW_COMMON) flow/part/synth.tcl)
+
+$(PART_BUILD)/floorplan.sum: FORCE
+	@$(call update_sum,$(FLOW_COMMON) $(PART_SDC) flow/part/floorplan.tcl flow/part/scan.tcl flow/part/pdn.tcl)
+
+$(PART_BUILD)/place.sum: FORCE
+	@$(call update_sum,$(FLOW_COMMON) $(PART_SDC) flow/part/global_place.tcl flow/part/scan.tcl flow/part/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(PART_BUILD)/1_synth.v: $(PART_BUILD)/synth.sum $(KIT_LIBS)
+	@mkdir -p $(PART_LOGS)
+	RTL_FILES="$(PART_RTL)" $(YOSYS) -l $(PART_LOGS)/1_synth.log -c flow/part/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ----------------------------------------------------------------------------
+$(PART_BUILD)/2_1_floorplan.odb: $(PART_BUILD)/1_synth.v $(PART_BUILD)/floorplan.sum
+	$(OPENROAD) flow/part/floorplan.tcl 2>&1 | tee $(PART_LOGS)/2_1_floorplan.log
+
+$(PART_BUILD)/2_2_scan_swap.odb: $(PART_BUILD)/2_1_floorplan.odb
+	SCAN_STEP=swap $(OPENROAD) flow/part/scan.tcl 2>&1 | tee $(PART_LOGS)/2_2_scan_swap.log
+
+$(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/2_2_scan_swap.odb
+	$(OPENROAD) flow/part/pdn.tcl 2>&1 | tee $(PART_LOGS)/2_3_pdn.log
+
+# ----------------------------------------------------------------------------
+# Placement, chains and repair
+# ----------------------------------------------------------------------------
+$(PART_BUILD)/3_1_global.odb: $(PART_BUILD)/2_floorplan.odb $(PART_BUILD)/place.sum
+	$(OPENROAD) flow/part/global_place.tcl 2>&1 | tee $(PART_LOGS)/3_1_global.log
+
+$(PART_BUILD)/3_2_scan_stitch.odb: $(PART_BUILD)/3_1_global.odb
+	SCAN_STEP=stitch $(OPENROAD) flow/part/scan.tcl 2>&1 | tee $(PART_LOGS)/3_2_scan_stitch.log
+
+$(PART_BUILD)/3_place.odb: $(PART_BUILD)/3_2_scan_stitch.odb
+	$(OPENROAD) flow/part/place.tcl 2>&1 | tee $(PART_LOGS)/3_3_place.log
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+.PHONY: part-synth part-floorplan part-place ci-part part-clean
+part-synth: $(PART_BUILD)/1_synth.v
+part-floorplan: $(PART_BUILD)/2_floorplan.odb
+part-place: $(PART_BUILD)/3_place.odb
+ci-part: part-place
+
+part-clean:
+	rm -rf $(PART_BUILD)
+
+HELP_TARGETS += part-synth part-floorplan part-place ci-part part-clean

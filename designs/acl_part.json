@@ -50,7 +50,16 @@
     "seconds": 40,
     "instance": "dut.u_level0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=update",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=min_reset",
+      "+test=review",
+      "+test=splits",
+      "+test=fold_alloc"
     ]
   },
   "spec": "doc/specification.rst",

@@ -154,7 +154,7 @@ word holds 120 data bits and 8 check bits, so a node has 240 data bits
    ================  ==============  ==================================================
 
 A build compares ``bound[0]`` to ``bound[NUM_BOUNDS-1]``. The other slots
-are stored and ignored. This build has ``NUM_BOUNDS`` = 10.
+are stored and ignored. This build has ``NUM_BOUNDS`` = 12.
 
 5.1 Child address
 -----------------

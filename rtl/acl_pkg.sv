@@ -4,7 +4,7 @@
 package acl_pkg;
 
   // Sizing
-  localparam int NUM_BOUNDS   = 10;
+  localparam int NUM_BOUNDS   = 12;
   localparam int MAX_BOUNDS   = 12;
   localparam int NUM_LEVELS   = 8;
   localparam int NUM_FIELDS   = 20;

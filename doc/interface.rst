@@ -130,6 +130,10 @@ cases:
 After the first error the remaining levels pass the key on without a
 memory read.
 
+While ``res_valid`` is low, ``res_rule``, ``res_tag`` and ``res_error``
+hold the values of the last result, across a core reset too. Before the
+first result after power-up their values are undefined.
+
 5. Node format and lookup
 =========================
 

@@ -1,0 +1,95 @@
+# ============================================================================
+# top.mk : top flow stages for acl_top and the partition's views
+# ============================================================================
+TOP_BUILD := build/top
+TOP_LOGS  := $(TOP_BUILD)/logs
+VIEWS     := build/part/views
+
+TOP_RTL := rtl/acl_pkg.sv $(filter-out rtl/acl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := constraints/acl_top.sdc
+
+TOP_COMMON := $(wildcard flow/common/*.tcl) flow/top/settings.tcl
+
+# The newest partition database gives the views; without one they are
+# provisional, from the intended outline, pins and port budgets
+PART_STAGES := 2_floorplan 3_place 4_cts 5_route 6_final
+PART_VIEW_SOURCE ?= $(lastword $(wildcard $(PART_STAGES:%=build/part/%.odb)))
+
+VIEW_CORNERS := slow typical fast
+VIEW_FILES   := $(VIEWS)/acl_part.lef $(VIEW_CORNERS:%=$(VIEWS)/acl_part_%.lib)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/synth.sum: FORCE
+	@$(call update_sum,$(TOP_RTL) $(TOP_COMMON) flow/top/synth.tcl)
+
+$(VIEWS)/views.sum: FORCE
+	@$(call update_sum,$(PART_VIEW_SOURCE) rtl/acl_pkg.sv rtl/acl_part.sv constraints/acl_part.sdc \
+	  $(wildcard flow/common/*.tcl) flow/top/settings.tcl flow/top/part_views.tcl)
+
+$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/1_synth.v $(VIEW_FILES) FORCE
+	@$(call update_sum,$(TOP_BUILD)/1_synth.v $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
+	  flow/top/floorplan.tcl flow/top/regions.tcl)
+
+$(TOP_BUILD)/pdn.sum: $(TOP_BUILD)/2_1_floorplan.odb FORCE
+	@$(call update_sum,$(TOP_BUILD)/2_1_floorplan.odb $(TOP_COMMON) flow/top/pdn.tcl)
+
+$(TOP_BUILD)/global.sum: $(TOP_BUILD)/2_floorplan.odb FORCE
+	@$(call update_sum,$(TOP_BUILD)/2_floorplan.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
+	  flow/top/global_place.tcl)
+
+$(TOP_BUILD)/place.sum: $(TOP_BUILD)/3_1_global.odb FORCE
+	@$(call update_sum,$(TOP_BUILD)/3_1_global.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
+	  flow/top/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Partition views, one session for the abstract and one for each corner
+# ----------------------------------------------------------------------------
+$(VIEWS)/acl_part.lef: $(VIEWS)/views.sum | $(KIT_LIBS)
+	@mkdir -p $(VIEWS)/logs
+	VIEW_SOURCE="$(PART_VIEW_SOURCE)" VIEW_STEP=lef \
+	  $(OPENROAD) flow/top/part_views.tcl 2>&1 | tee $(VIEWS)/logs/lef.log
+
+$(VIEWS)/acl_part_%.lib: $(VIEWS)/views.sum $(VIEWS)/acl_part.lef | $(KIT_LIBS)
+	VIEW_SOURCE="$(PART_VIEW_SOURCE)" VIEW_STEP=$* \
+	  $(OPENROAD) flow/top/part_views.tcl 2>&1 | tee $(VIEWS)/logs/$*.log
+
+# ----------------------------------------------------------------------------
+# Synthesis, the partition a black box
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.sum | $(KIT_LIBS)
+	@mkdir -p $(TOP_LOGS)
+	RTL_FILES="$(TOP_RTL)" $(YOSYS) -l $(TOP_LOGS)/1_synth.log -c flow/top/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan: partitions, pins and unit regions, then the power grid
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.sum
+	$(OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP_LOGS)/2_1_floorplan.log
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/pdn.sum
+	$(OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_LOGS)/2_2_pdn.log
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/global.sum
+	$(OPENROAD) flow/top/global_place.tcl 2>&1 | tee $(TOP_LOGS)/3_1_global.log
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.sum
+	$(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/3_2_place.log
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+.PHONY: part-views top-synth top-floorplan top-place top-clean
+part-views: $(VIEW_FILES)
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/3_place.odb
+
+top-clean:
+	rm -rf $(TOP_BUILD)
+
+HELP_TARGETS += part-views top-synth top-floorplan top-place top-clean

@@ -71,6 +71,7 @@ module acl_hub
 
   typedef enum logic [2:0] {
     REG_IDLE,
+    REG_DECODE,
     REG_EXEC,
     REG_COMMIT,
     REG_HOLD,
@@ -87,6 +88,16 @@ module acl_hub
   logic [31:0]  op_wdata;
   logic [31:0]  read_value;
 
+  logic         select_id;
+  logic         select_status;
+  logic         select_commit;
+  logic         select_command;
+  logic         select_alloc;
+  logic         select_corrected;
+  logic         select_flip;
+  logic [7:0]   select_wdata;
+  logic [7:0]   select_rdata;
+
   logic [2:0]   cmd_op;
   logic         cmd_spine;
   logic         cmd_allowed;
@@ -99,7 +110,9 @@ module acl_hub
   logic         alloc_failed;
   logic [31:0]  corrected_count;
   logic [3:0]   corrected_step;
-  logic [32:0]  corrected_sum;
+  logic [4:0]   corrected_low;
+  logic [27:0]  corrected_high;
+  logic         corrected_full;
 
   logic [239:0] write_data;
   logic [127:0] half0_word;
@@ -140,27 +153,39 @@ module acl_hub
   );
 
   // ==========================================================================
-  // Read mux
+  // Address decode and read mux
   // ==========================================================================
+
+  // The decode is registered in a cycle of its own, so the read mux is a
+  // plain AND-OR of registered selects
+  always_ff @(posedge gated_clk) begin
+    if (reg_state == REG_DECODE) begin
+      select_id        <= op_addr == ADDR_ID;
+      select_status    <= op_addr == ADDR_STATUS;
+      select_commit    <= op_addr == ADDR_COMMIT;
+      select_command   <= op_addr == ADDR_COMMAND;
+      select_alloc     <= op_addr == ADDR_ALLOC;
+      select_corrected <= op_addr == ADDR_CORRECTED;
+      select_flip      <= op_addr == ADDR_ECC_FLIP;
+      for (int word = 0; word < 8; word++) begin
+        select_wdata[word] <= op_addr == {PAGE_NODE, 1'b0, 3'(word)};
+        select_rdata[word] <= op_addr == {PAGE_NODE, 1'b1, 3'(word)};
+      end
+    end
+  end
 
   assign node_data_padded = {16'd0, node_data};
 
   always_comb begin
-    read_value = 32'd0;
-    if (op_addr[15:4] == PAGE_NODE) begin
-      if (op_addr[3])
-        read_value = read_data[32 * op_addr[2:0] +: 32];
-      else
-        read_value = node_data_padded[32 * op_addr[2:0] +: 32];
-    end else begin
-      case (op_addr)
-        ADDR_ID:        read_value = ID_VALUE;
-        ADDR_STATUS:    read_value = {15'd0, live_root, live_epoch, 1'b0, commit_busy, draining, root_valid};
-        ADDR_ALLOC:     read_value = {alloc_failed, 22'd0, alloc_base};
-        ADDR_CORRECTED: read_value = corrected_count;
-        ADDR_ECC_FLIP:  read_value = {16'd0, ecc_flip};
-        default:        read_value = 32'd0;
-      endcase
+    read_value = ({32{select_id}}        & ID_VALUE)
+               | ({32{select_status}}    & {15'd0, live_root, live_epoch, 1'b0, commit_busy, draining, root_valid})
+               | ({32{select_alloc}}     & {alloc_failed, 22'd0, alloc_base})
+               | ({32{select_corrected}} & corrected_count)
+               | ({32{select_flip}}      & {16'd0, ecc_flip});
+    for (int word = 0; word < 8; word++) begin
+      read_value = read_value
+                 | ({32{select_wdata[word]}} & node_data_padded[32 * word +: 32])
+                 | ({32{select_rdata[word]}} & read_data[32 * word +: 32]);
     end
   end
 
@@ -168,7 +193,8 @@ module acl_hub
   // Register sequencer
   // ==========================================================================
 
-  assign cmd_spine   = (op_wdata[2:0] == OP_WRITE) || (op_wdata[2:0] == OP_READ) || (op_wdata[2:0] == OP_ALLOC) || (op_wdata[2:0] == OP_RETIRE);
+  // Codes 1 to 4 go to a level, the rest are acknowledged at once
+  assign cmd_spine   = (op_wdata[2:0] != OP_NOP) && (op_wdata[2:0] <= OP_RETIRE);
   assign cmd_allowed = !((cmd_op == OP_RETIRE) && commit_busy);
 
   always_ff @(posedge gated_clk) begin
@@ -187,27 +213,31 @@ module acl_hub
 
         REG_IDLE: begin
           if (req_sync)
-            reg_state <= REG_EXEC;
+            reg_state <= REG_DECODE;
+        end
+
+        REG_DECODE: begin
+          reg_state <= REG_EXEC;
         end
 
         REG_EXEC: begin
           ack_rdata <= op_write ? 32'd0 : read_value;
-          if (op_write && (op_addr == ADDR_COMMIT)) begin
+          if (op_write && select_commit) begin
             commit_request <= 1'b1;
             reg_state      <= REG_COMMIT;
-          end else if (op_write && (op_addr == ADDR_COMMAND) && cmd_spine) begin
+          end else if (op_write && select_command && cmd_spine) begin
             reg_state <= REG_HOLD;
           end else begin
             ack_level <= 1'b1;
             reg_state <= REG_ACK;
           end
-          if (op_write && (op_addr == ADDR_ECC_FLIP))
+          if (op_write && select_flip)
             ecc_flip <= op_wdata[15:0];
           for (int word = 0; word < 7; word++) begin
-            if (op_write && (op_addr == {PAGE_NODE, 1'b0, 3'(word)}))
+            if (op_write && select_wdata[word])
               node_data[32 * word +: 32] <= op_wdata;
           end
-          if (op_write && (op_addr == {PAGE_NODE, 4'd7}))
+          if (op_write && select_wdata[7])
             node_data[239:224] <= op_wdata[15:0];
         end
 
@@ -267,9 +297,9 @@ module acl_hub
 
   // Command and commit fields
   always_ff @(posedge gated_clk) begin
-    if ((reg_state == REG_EXEC) && op_write && (op_addr == ADDR_COMMIT))
+    if ((reg_state == REG_EXEC) && op_write && select_commit)
       commit_root <= op_wdata[8:0];
-    if ((reg_state == REG_EXEC) && op_write && (op_addr == ADDR_COMMAND)) begin
+    if ((reg_state == REG_EXEC) && op_write && select_command) begin
       cmd_op       <= op_wdata[2:0];
       sp_cmd_level <= op_wdata[5:3];
       sp_cmd_addr  <= op_wdata[14:6];
@@ -281,7 +311,10 @@ module acl_hub
   // Node word encoder
   // ==========================================================================
 
-  assign write_data = {node_data[239:5], live_epoch, node_data[0]};
+  always_comb begin
+    write_data                         = node_data;
+    write_data[F_EPOCH +: EPOCH_WIDTH] = live_epoch;
+  end
 
   acl_secded_enc u_half0_enc (
     .data (write_data[119:0]),
@@ -329,7 +362,12 @@ module acl_hub
   always_ff @(posedge gated_clk) begin
     if (start_fold || start_command)
       sp_cmd_op <= start_fold ? OP_FOLD : cmd_op;
-    if (start_command && (cmd_op == OP_WRITE))
+  end
+
+  // The node word loads on every cycle of the hold, whose inputs stay fixed,
+  // to keep the enable of its 256 flops shallow
+  always_ff @(posedge gated_clk) begin
+    if ((reg_state == REG_HOLD) && (cmd_op == OP_WRITE))
       sp_cmd_data <= {half1_word ^ {ecc_flip[15:8], 120'd0}, half0_word ^ {ecc_flip[7:0], 120'd0}};
   end
 
@@ -341,15 +379,23 @@ module acl_hub
   // Corrected-error counter
   // ==========================================================================
 
-  // Counts arrive while the hub sleeps, so the counter is on the free clock
-  assign corrected_step = 4'(west_corrected) + 4'(east_corrected);
-  assign corrected_sum  = {1'b0, corrected_count} + 33'(corrected_step);
+  // Counts arrive while the hub sleeps, so the counter is on the free clock.
+  // A step is at most 8, so only the low nibble adds. The upper bits take a
+  // plain increment beside it, selected by the nibble carry.
+  assign corrected_step  = 4'(west_corrected) + 4'(east_corrected);
+  assign corrected_low   = {1'b0, corrected_count[3:0]} + {1'b0, corrected_step};
+  assign corrected_high  = corrected_count[31:4] + 28'd1;
+  assign corrected_full  = &corrected_count[31:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       corrected_count <= 32'd0;
-    else if (corrected_step != 4'd0)
-      corrected_count <= corrected_sum[32] ? 32'hFFFF_FFFF : corrected_sum[31:0];
+    else if (corrected_low[4] && corrected_full)
+      corrected_count <= 32'hFFFF_FFFF;
+    else if (corrected_low[4])
+      corrected_count <= {corrected_high, corrected_low[3:0]};
+    else
+      corrected_count[3:0] <= corrected_low[3:0];
   end
 
 endmodule

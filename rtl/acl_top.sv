@@ -32,8 +32,8 @@ module acl_top
   // Scan
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [TOP_CHAINS-1:0] scan_in,
+  output logic [TOP_CHAINS-1:0] scan_out
 );
 
   // Resets

@@ -229,17 +229,19 @@ begin
     s.live_epoch := (o.live_epoch + 1) % EPOCHS;
     s.live_root := o.port_addr;
     s.root_valid := true;
-    s.draining := true;
     s.commit_busy := true;
-    if o.root_valid then
-      s.drain_root := o.live_root;
+    if s.drain_count = 0 then
+      s.fold_req := true;
     else
-      undefine s.drain_root;
+      s.draining := true;
+      if o.root_valid then
+        s.drain_root := o.live_root;
+      endif;
     endif;
   else
     s.live_count := o.live_count + (accept ? 1 : 0) - (retire_live ? 1 : 0);
     s.drain_count := o.drain_count - (retire_old ? 1 : 0);
-    if o.draining & o.drain_count = 0 then
+    if retire_old & o.drain_count = 1 then
       s.draining := false;
       s.fold_req := true;
       undefine s.drain_root;

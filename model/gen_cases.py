@@ -446,8 +446,10 @@ class Tree:
                 for level in range(last) for base in self.bases[level]]
 
     def retire_own(self, last=m.NUM_LEVELS):
+        """RETIRE names any node inside each block."""
         for level, base, size in self.own_blocks(last):
-            self.prog.retire(level, base, size)
+            offset = self.rng.randrange(1 << size)
+            self.prog.retire(level, base | offset, size)
 
 
 def deep_specs(rng, nb, fanout_a=1, fanout_b=2, leaf_prob=0.0, shuffle=False,
@@ -554,6 +556,10 @@ def run_update(nb, seed):
     prog.settle()
     prog.rd(m.REG_STATUS)
 
+    # READ at every level under traffic
+    for level in range(m.NUM_LEVELS):
+        prog.read_node(*sorted(n for n in tree_b.nodes if n[0] == level)[0])
+
     # Tree C in the freed nodes of A
     specs_c = [dict(s) for s in specs]
     for level in range(3):
@@ -602,6 +608,7 @@ def error_cases(nb):
         ("cor1p", 2), ("free", 2), ("split", 4), ("field_a", 3),
         ("field_b", 5), ("noleaf", 7), ("split15", 1), ("cor_unc", 4),
         ("retired", 2), ("unc1b", 6), ("cor1", 7), ("field_a31", 6),
+        ("cor_data0", 2), ("cor_data1", 3), ("unc_pc", 5),
     ]
     return cases
 
@@ -618,6 +625,8 @@ def run_errors(nb, seed):
             fields = [rng.getrandbits(16) for _ in range(m.NUM_FIELDS)]
             fields[0] = 0x1000 * slot + rng.randrange(0x0800, 0x0F00)
             fields[19] = rng.randrange(0xFFFF)
+            if cases[index][0] == "cor_data1":
+                fields[19] = rng.randrange(0x8000, 0xFFFF)
             keys.append(m.make_key(fields))
             key_case.append(index)
     extra = [random_key(rng) for _ in range(8)]
@@ -676,6 +685,25 @@ def run_errors(nb, seed):
                 d, flip = leaf(rule), 0x8000
             elif kind == "cor1":
                 d, flip = leaf(rule), 0x0800
+            elif kind == "unc_pc":
+                d, flip = leaf(rule), 0x0081
+            elif kind == "cor_data0":
+                # Rule bit stored flipped with the check bits of the good
+                # node: a single data error that the read must correct
+                good = leaf(rule)
+                d = good ^ 1 << 30
+                epoch = prog.engine.live_epoch
+                flip = (m.node_words(good, epoch, 0)[0]
+                        ^ m.node_words(d, epoch, 0)[0]) >> 120
+            elif kind == "cor_data1":
+                # Bound 5 (half 1) stored as 0x7FFF: uncorrected, it would
+                # count for every key of this case and move the child
+                good = routing(prog.alloc(depth + 1, 0))
+                d = good ^ 1 << (m.BOUND_BASE + 16 * 5 + 15)
+                flip = (m.node_words(good, 0, 0)[1]
+                        ^ m.node_words(d, 0, 0)[1]) >> 120 << 8
+                leaf_addr = m.unpack_node(good)["child_base"]
+                prog.write_node(depth + 1, leaf_addr, leaf(rule))
             elif kind == "free":
                 # Written but never allocated
                 assert depth == 2
@@ -1000,6 +1028,17 @@ def run_review(nb, seed):
     prog.read_node(2, victim)
     prog.keys_batch(0, 32)
 
+    # Codes without an operation change nothing, 5 included
+    pending = prog.alloc(5, 2)
+    prog.retire(5, pending + 1, 2)
+    for code in (0, 5, 6, 7):
+        prog.wr(m.REG_COMMAND, m.command_word(code, 5, pending, 2))
+    prog.wait(quiet)
+    assert prog.alloc(5, 2) != pending
+    prog.commit(tree.root)
+    prog.settle()
+    assert prog.alloc(5, 2) == pending
+
     # Reset of an idle engine that holds allocated nodes
     prog.wait(quiet)
     prog.core_reset(CRST_MIN + 2)
@@ -1020,23 +1059,37 @@ def run_splits(nb, seed):
     rng = random.Random(seed)
     field_a, field_b = 3, 11
     splits = list(range(nb + 1))
+    split_bounds = {}
+    for split in splits:
+        bounds_a = sorted(rng.randrange(0x0001, 0xFFFF) for _ in range(split))
+        bounds_b = sorted(rng.randrange(0x0001, 0xFFFF)
+                          for _ in range(nb - split))
+        if split:
+            bounds_a[-1] = 0xFFFF
+            if split == 1:
+                bounds_a[0] = 0x8000
+        if nb - split:
+            bounds_b[-1] = 0xFFFF
+        split_bounds[split] = (bounds_a, bounds_b)
     points = []
     for split in splits:
         for a_pos, b_pos in (("max", "max"), ("zero", "zero"),
                              ("max", "zero"), ("zero", "max"),
-                             ("mid", "mid")):
+                             ("mid", "mid"), ("equal", "below"),
+                             ("below", "equal")):
             points.append((split, a_pos, b_pos))
     keys = []
     for split, a_pos, b_pos in points:
         fields = [rng.getrandbits(16) for _ in range(m.NUM_FIELDS)]
         fields[0] = 0x1000 * (split % 8) + 0x800
         fields[19] = split // 8
-        values = {"max": 0xFFFF, "zero": 0x0000,
-                  "mid": None}
-        fields[field_a] = values[a_pos] if values[a_pos] is not None \
-            else rng.randrange(0x100, 0xFF00)
-        fields[field_b] = values[b_pos] if values[b_pos] is not None \
-            else rng.randrange(0x100, 0xFF00)
+        for field, pos, bounds in ((field_a, a_pos, split_bounds[split][0]),
+                                   (field_b, b_pos, split_bounds[split][1])):
+            pick = bounds[len(bounds) // 2] if bounds else 0x4000
+            value = {"max": 0xFFFF, "zero": 0x0000,
+                     "mid": rng.randrange(0x100, 0xFF00),
+                     "equal": pick, "below": pick - 1}[pos]
+            fields[field] = value
         keys.append(m.make_key(fields))
     prog = Program("splits", nb, keys, 65)
     prog.config()
@@ -1083,15 +1136,7 @@ def run_splits(nb, seed):
         child_base = base
         if split == nb // 2 and size >= 1:
             child_base = base | 1
-        bounds_a = sorted(rng.randrange(0x0001, 0xFFFF) for _ in range(split))
-        bounds_b = sorted(rng.randrange(0x0001, 0xFFFF)
-                          for _ in range(nb - split))
-        if split:
-            bounds_a[-1] = 0xFFFF
-            bounds_a[0] = max(bounds_a[0], 0x8000) if split == 1 else \
-                bounds_a[0]
-        if nb - split:
-            bounds_b[-1] = 0xFFFF
+        bounds_a, bounds_b = split_bounds[split]
         bounds = bounds_a + bounds_b + [0] * (12 - nb)
         prog.write_node(level, addr, m.pack_node(
             leaf=0, split=split, field_a=field_a, field_b=field_b,

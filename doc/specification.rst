@@ -1,0 +1,732 @@
+==========================================
+ACL Tree-Walk Engine: Specification
+==========================================
+
+1. Design
+=========
+
+The engine ``acl_top`` is the versioned tree-walk stage of the ingress ACL
+classifier. It takes one 320-bit key per ``clk`` cycle from the parser,
+walks an eight-level decision tree and returns a 16-bit rule index with the
+key's tag. At 1.1 GHz this is 1.1 billion lookups per second, less one key
+slot for each node write or node read. Each tree level is one instance of
+the hardened partition ``acl_part`` (``u_level0`` to ``u_level7``), which
+holds 512 nodes in four ``fakeram_256x128`` macros, a node datapath and a
+free-node allocator. Software builds a shadow tree in free nodes beside the
+live tree and commits it, and the top swaps to it at one clock edge. Keys in
+flight finish on the tree of the epoch that stamped them.
+
+The ports, the register map, the node format and every ordering rule seen
+at the ports are given in *ACL Tree-Walk Engine: Ports, Registers and
+Behaviour*, called the interface document below. This specification gives
+the internal structure, timing, floorplan and test plan, and does not
+repeat those tables.
+
+The block contains the units listed below.
+
+.. table:: Units
+
+   =====================  ==============  ====================================================
+   Unit                   Placed in       Function
+   =====================  ==============  ====================================================
+   key input register     west column     captures an accepted key, drives ``key_ready``
+   stamp register         west column     adds the live epoch and root, drives level 0
+   epoch unit             west column     in-flight counts, swap, drained test
+   result register        west column     result ports, retire strobe to the epoch unit
+   ``u_level0`` to 3      north row       tree levels 0 to 3
+   turn register          east column     key bundle from level 3 to level 4
+   ``u_level4`` to 7      south row       tree levels 4 to 7
+   hub                    spine, middle   register file, command sequencer, SEC-DED
+                                          encoder, register-port crossing
+   pair stages            spine           one register stage per partition pair
+   =====================  ==============  ====================================================
+
+2. Node Format and Child Blocks
+===============================
+
+The node fields, the child-address rule and the SEC-DED code are given in
+sections 5 to 5.3 of the interface document. A node is stored as two
+128-bit words at the same word address of one bank. Node address bit 8
+selects the bank and bits 7:0 the word, and half 0 and half 1 sit in two
+macros of that bank. A key read enables the two macros of one bank, and a
+node write enables both halves of its bank.
+
+The child block of a node holds 2^(wa+wb) nodes, with *wa* = clog2(split+1)
+and *wb* = clog2(``NUM_BOUNDS``-split+1). The block sizes for every accepted
+``NUM_BOUNDS`` are listed below. A dash marks a split above ``NUM_BOUNDS``,
+which is a node error.
+
+.. table:: Child block size in nodes by ``NUM_BOUNDS`` and split
+
+   ==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  =======
+   NUM_BOUNDS   0    1    2    3    4    5    6    7    8    9    10   11   12   largest
+   ==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  =======
+   8           16   16   32   32   64   32   32   16   16   \-   \-   \-   \-   64
+   9           16   32   32   32   64   64   32   32   32   16   \-   \-   \-   64
+   10          16   32   64   32   64   64   64   32   64   32   16   \-   \-   64
+   11          16   32   64   64   64   64   64   64   64   64   32   16   \-   64
+   12          16   32   64   64   128  64   64   64   128  64   64   32   16   128
+   ==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  =======
+
+The allocator therefore serves blocks of 2^s nodes for s = 0 to 7, and the
+block of 128 nodes is needed only at ``NUM_BOUNDS`` = 12. The value of the
+build is given in section 5 of the interface document and in the ID
+register. ``NUM_BOUNDS`` changes only the comparators and the child-address
+multiplexer, never the pipeline or the throughput.
+
+3. Partition
+============
+
+3.1 Pipeline
+------------
+
+A partition has four pipeline stages, and a key spends exactly four cycles
+in each level. The stages are listed below, for a key whose bundle is at the
+west pins (``in_valid`` high) in cycle *t*.
+
+.. table:: Partition stages
+
+   ======  ===================  ==============================================================
+   Stage   Register at edge     Work
+   ======  ===================  ==============================================================
+   A       *t* + 1              ``in_node`` drives the macro address and enables; the macros
+                                register them; the key bundle is captured
+   RD      *t* + 2              macro read, bank multiplexer, read register
+   EC      *t* + 3              SEC-DED correction of both halves, free-bit check of the
+                                address, ``split`` and field-index checks, node register
+   CN      *t* + 4              field select, ``NUM_BOUNDS`` compares, child address, leaf
+                                and error merge, ``out_*`` register at the east edge
+   ======  ===================  ==============================================================
+
+A key that has finished (leaf or error, ``in_done`` high) passes with the
+macro enables low and keeps its rule and error, with ``out_node`` zero. The
+east bundle is registered at the east edge, and ``out_wake`` is high exactly
+one cycle before ``out_valid``.
+
+3.2 Node operations
+-------------------
+
+A spine command for the level is captured into a one-entry holding
+register at the edge after its ``sp_cmd_valid`` cycle. WRITE and READ wait
+there for the first cycle with no valid key at stage A and then use that
+memory slot. ALLOC and RETIRE need no memory slot and execute in the cycle
+after capture. FOLD is captured into a one-bit register of its own at the
+same edge, never into the holding register, and is applied in the next
+cycle. Each WRITE, READ, ALLOC and RETIRE gives a one-cycle ``sp_rsp_valid``
+(section 5.3), and FOLD gives none.
+
+3.3 Allocator
+-------------
+
+Each level keeps a free bitmap (512 flops, reset to all ones) and a retired
+bitmap (512 flops, reset to zero). ALLOC *s* finds the lowest aligned block
+of 2^s nodes whose free bits are all set, clears them and answers the base,
+or answers the fail bit and changes nothing. The search may take several
+cycles, because the hub waits for every answer. RETIRE *a*, *s* sets the
+retired bits of the aligned block that contains *a*. FOLD sets every free
+bit whose retired bit is set and clears the retired bitmap.
+
+The free bitmap has one next-state expression on its current value::
+
+   free_next = (free | (fold ? retired : 0)) & ~(alloc_clear ? block : 0)
+
+so an ALLOC clear and a FOLD at one edge both take effect, and an ALLOC
+whose search started before the FOLD still clears exactly its block.
+
+4. Epoch Protocol
+=================
+
+4.1 Stamp and count
+-------------------
+
+The key input register captures an accepted key together with the live
+epoch and the live root as they are before any swap at that edge. A key
+accepted in the cycle of a swap therefore belongs to the old epoch. Without
+a live root the key leaves the stamp register with ``done`` and ``error``
+set. The epoch unit keeps two 7-bit counters, ``live_count`` for the live
+epoch and ``drain_count`` for the draining one. In one registered cycle it
+adds the accept to ``live_count``, subtracts a retiring result from the
+counter whose epoch equals the result's epoch, tests the drain and decides
+the swap.
+
+4.2 Commit and swap
+-------------------
+
+A COMMIT write reaches the epoch unit as a commit request. It is executed
+in the first cycle in which ``commit_busy`` is low and then swaps at that
+edge:
+
+* ``drain_count`` takes ``live_count`` + accept - (retiring live result);
+* ``live_count`` is cleared, ``live_epoch`` increments modulo 16,
+  ``live_root`` takes the new root and ``root_valid`` is set;
+* ``commit_busy`` is set;
+* ``draining`` is set, unless the new ``drain_count`` is zero, in which case
+  FOLD is requested at once and ``draining`` stays low.
+
+The COMMIT access is acknowledged after the swap.
+
+4.3 Drain and fold
+------------------
+
+The old epoch has drained at the edge at which its last result retires
+(``drain_count`` goes from 1 to 0). At that edge ``draining`` falls and the
+FOLD request rises. The hub sends FOLD to all levels ahead of any waiting
+node operation. ``commit_busy`` falls a fixed number of cycles after FOLD
+leaves the hub, never before the edge at which the farthest level applies
+it (section 5.2). Two epochs at most are in flight, because a COMMIT is
+executed only with ``commit_busy`` low.
+
+4.4 Withheld requests
+---------------------
+
+From the swap until ``commit_busy`` falls, a RETIRE and a second COMMIT are
+withheld: the hub neither executes nor acknowledges them. A RETIRE names
+nodes of the live tree that the next shadow replaces, so it must be freed by
+the next commit's FOLD and not by the current one, which would free a node
+that the live tree still uses. ALLOC, WRITE and READ are executed at once
+while a commit is busy. A withheld request whose ``reg_req`` falls before it
+is released (a register-port reset) is dropped without effect.
+
+4.5 Node reuse
+--------------
+
+A node becomes free again only through FOLD. Software retires the nodes of
+the live tree that a shadow tree does not use, commits the shadow, and the
+retired nodes are free once the old epoch has drained and FOLD has been
+applied. An ALLOC made after that can return them, and a WRITE rewrites
+them for the next shadow. A node of the live tree or of the draining tree is
+never free, so a key never reads a node that has been reallocated.
+
+5. Spine and Hub
+================
+
+5.1 Register port crossing
+--------------------------
+
+The ``reg_clk`` side takes a request only when ``reg_req`` is high, its own
+request level is low, ``reg_ack`` is low and the synchronized acknowledge is
+low. It captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held
+flops, which are not reset, and raises its request level. The level crosses
+to ``clk`` through an ``acl_sync``. The hub copies the held flops while it
+sees the synchronized request high, executes the access, and raises its
+acknowledge level with the read data held in ``clk`` flops. The
+acknowledge crosses back through an ``acl_sync``, and the ``reg_clk`` side
+registers ``reg_rdata`` and raises ``reg_ack``. When the user drops
+``reg_req``, the request level falls, the hub lowers the acknowledge, and
+``reg_ack`` falls once the synchronized acknowledge is low.
+
+5.2 Spine commands
+------------------
+
+The hub issues one spine command at a time and waits for its answer, or for
+the FOLD count, before the next. Every command is preceded by ``sp_wake`` on
+the same path one cycle earlier, so that a level whose root gate is closed
+has its gate open at the capturing edge. Spine stage valids are cleared at
+every edge after use, and the hub's gate stays open while any spine stage
+holds a command, so a closed gate never replays one. The timing of a
+command that is in the hub command register in cycle *t* is given below.
+
+.. table:: Spine command timing
+
+   ======================================  ==========  ==============
+   Event                                   Near pair   Far pair
+   ======================================  ==========  ==============
+   ``sp_wake`` at the hub register          *t* - 1     *t* - 1
+   ``sp_wake`` at the level                 *t*         *t* + 1
+   ``sp_cmd_valid`` at the level            *t* + 1     *t* + 2
+   holding or FOLD register valid           *t* + 2     *t* + 3
+   FOLD applied to the bitmaps (edge end)   *t* + 2     *t* + 3
+   ``commit_busy`` falls (edge end)         *t* + 6     *t* + 6
+   ======================================  ==========  ==============
+
+The near pairs are levels (1, 6) and (2, 5), and the far pairs are levels
+(0, 7) and (3, 4). ``commit_busy`` is held three cycles beyond the latest
+FOLD application. Any edge from the end of cycle *t* + 3 on is correct
+(section 13).
+
+5.3 Answers and read-back
+-------------------------
+
+A level drives ``sp_rsp_valid`` and ``sp_rsp_data`` from registers, with the
+data zero unless valid. Each pair stage ORs the answers of its pair and of
+the outer stage and registers them towards the hub, so an answer reaches the
+hub one cycle after a near level's ``sp_rsp_valid`` and two cycles after a
+far level's. The ``sp_corrected`` pulses travel the same way and are added
+into CORRECTED on the ungated clock.
+
+5.4 Key slot for WRITE and READ
+-------------------------------
+
+When a WRITE or READ is in the hub command register in cycle *t*,
+``key_ready`` is low in cycle *t* + 1 for exactly one cycle. No key enters
+in that cycle, so the key stream carries a bubble that reaches stage A of
+level 0 in cycle *t* + 3, the first cycle in which level 0 holds the
+command. Every later level holds the command earlier than the bubble
+arrives. The operation uses the first cycle without a valid key at stage A,
+which is the bubble or an earlier gap in the key stream.
+
+6. Errors
+=========
+
+The error cases are listed in section 4 of the interface document. The EC
+stage flags an uncorrectable error in either half, a set free bit at the
+node address, a ``split`` above ``NUM_BOUNDS`` and a field index above 19.
+The CN stage sets ``out_error`` and ``out_done`` with ``out_rule`` zero, and
+the later levels pass the key without a memory read. The result register
+sets ``res_error`` when ``error`` is set or ``done`` is still low after
+level 7, and forces ``res_rule`` to zero with an error. A corrected
+single-bit error sets ``sp_corrected`` for one cycle, once per key and
+level whichever half was corrected.
+
+7. Clock Gating and Wake
+========================
+
+Every partition has one ``acl_clock_gate`` at its clock pin. Its enable
+register is clocked by the ungated clock, resets to 1, and its next value is
+the OR of the partition reset, ``in_wake``, ``in_valid``, every internal
+stage valid, ``sp_wake``, ``sp_cmd_valid``, a busy holding or FOLD
+register, a pending answer and a busy allocator. A stage that holds a valid
+in cycle *c* needs the edge at the end of *c*, also to clear it, so the
+enable is the registered OR of the signals that load the stages. The key
+input register's valid is level 0's ``in_wake``, and each level's
+``out_wake`` leads its ``out_valid`` by one cycle, so every level is woken
+one cycle before its first key. The turn register passes the wake on with
+the same lead.
+
+The hub has its own root gate for the hub and spine registers, woken by the
+synchronized register request and the FOLD request. The register-port
+synchronizers and the CORRECTED counter are on the ungated clock. Data
+registers below the root gates load on their stage valids, and synthesis
+turns these load enables into clock gates. Every clock gate has its test
+enable tied to ``scan_en``. With no key and no update, only the enable
+registers, the synchronizers and the clock tree up to the root gates are
+clocked, which keeps idle standard-cell power within 15% of full load.
+
+8. Resets
+=========
+
+Each clock domain has its own reset pin, synchronized by an ``acl_sync`` in
+that domain. All flops use synchronous reset, because the kit's scan flops
+have no reset pin. In ``scan_mode`` each pin drives its reset directly, and
+the partition reset stage is bypassed. The binding minimum lengths are given
+in section 2 of the interface document. Their derivation is listed below.
+
+.. table:: Reset lengths
+
+   ==============  =================================================  ===========================
+   Reset           Counted in cycles of the clock it clears           Clock it need not clear
+   ==============  =================================================  ===========================
+   ``rst_n``       ``clk``: synchronizer 2, partition reset stage 1,  ``reg_clk`` (not reset)
+                   root-gate enable register and gate 2, hub and
+                   pair stages 3, and margin
+   ``reg_rst_n``   ``reg_clk``: synchronizers 2 + 2, and the          none (``clk`` must run)
+                   longest core operation of about 100 ``clk``
+                   cycles with the return of request and
+                   acknowledge
+   ==============  =================================================  ===========================
+
+8.1 Core reset alone
+--------------------
+
+The synchronized core reset forces ``key_ready`` low after its register, so
+no key is accepted while the core is in reset. It reaches every partition
+through the partition reset stage, and every root-gate enable register
+resets to 1, so gated flops see edges for the whole reset. Keys in flight
+are discarded without a result. The epoch unit returns to no live root,
+epoch 0 and zero counts, the bitmaps to all free and nothing retired, and
+the register file to its reset values. The node memories keep their
+contents. The hub does not take or acknowledge a register request while it
+is in reset, and executes a request that is still high afterwards from the
+start. The ``reg_clk`` side is not reset and keeps ``reg_ack`` at its level.
+
+8.2 Register-port reset alone
+-----------------------------
+
+The synchronized port reset clears the request level, ``reg_ack`` and
+``reg_rdata``, and leaves the held address, data and direction flops as they
+are. It does not touch the core, so lookups continue. An access that the hub
+has started is completed, and its acknowledge falls once the request level
+has crossed low. The minimum length makes sure that this has happened and
+that the synchronized acknowledge is low before the port leaves reset. The
+port then takes no new request until the synchronized acknowledge is low,
+so an old acknowledge can never answer a new request.
+
+9. Latency
+==========
+
+A key accepted in cycle *c* gives ``res_valid`` in cycle *c* + 36. The
+register stages are counted below.
+
+.. table:: Latency count
+
+   ====================  ======
+   Stage                 Cycles
+   ====================  ======
+   key input register    1
+   stamp register        1
+   levels 0 to 3         16
+   turn register         1
+   levels 4 to 7         16
+   result register       1
+   total                 36
+   ====================  ======
+
+The budget is 40 cycles. No lookup ever waits, so the latency is fixed.
+
+10. Scan
+========
+
+Full scan uses the kit's scan flops, except the first stage of every
+synchronizer, which is a plain flop and stays off the chains. Each partition
+stitches 4 chains by location after placement. At the top, chain 4*j*+*k*
+runs through chain *k* of level *j* and then chain *k* of level 7-*j*, as
+section 7 of the interface document gives. The top's ``clk`` flops form
+chains 16 to 18, and its ``reg_clk`` flops form chain 19 of their own.
+With about 3,200 flops per partition a level chain holds about 800 flops and
+a top chain through two levels about 1,600. The top ``clk`` chains hold
+about 1,100 flops each. No chain may exceed about 2,000 flops, which is 20
+us per load at the 10 ns shift clock.
+
+11. Clocking
+============
+
+The clocks and the analysis settings are listed below. Both clocks are at
+10 ns in the shift mode, and ``clk`` and ``reg_clk`` are asynchronous to
+each other in the functional mode.
+
+.. table:: Clocks
+
+   ============  ================  ==========  ============================================
+   Clock         Functional mode   Shift mode  Notes
+   ============  ================  ==========  ============================================
+   ``clk``       909 ps            10 ns       core
+   ``reg_clk``   4.0 ns            10 ns       register port, asynchronous to ``clk``
+   ============  ================  ==========  ============================================
+
+Setup is analysed at SS, 0.63 V, 100 C, and hold at SS and FF, with 27 ps of
+setup and 8 ps of hold uncertainty and 5% on-chip variation. The node
+memory has a typical view only and carries a further 10% derate, so figures
+that rest on it are estimates. The crossings between the clocks are the
+request and acknowledge levels through ``acl_sync`` and the held buses as
+qualified data. They are declared asynchronous, and no other path crosses.
+
+The main paths are estimated at SS as listed below.
+
+.. table:: Path estimates at SS
+
+   ============================================  ====================================
+   Path                                          Estimate
+   ============================================  ====================================
+   macro clock to read register, bank mux        240 ps macro (derated) + 80 ps
+   previous level's east register to macro       250 ps wire and buffers + 55 ps
+   address across the channel                    setup
+   SEC-DED correction of 128 bits                about 9 gate levels, 300 ps
+   field select, compares, child address         about 20 gate levels, 550 ps
+   epoch loop                                    about 200 ps
+   ============================================  ====================================
+
+SLVT cells may make up at most 25% of instances, LVT is unrestricted, flops
+stay LVT, and the kit's stock ban on ``*xp*`` cells stays in place.
+
+12. Floorplan
+=============
+
+12.1 Block
+----------
+
+The block is about 585 x 295 um. The partitions sit in two rows of four
+around a horizontal spine about 32 um high. The north row holds levels 0 to
+3 from west to east in orientation R0. The south row holds levels 4 to 7 from
+east to west in orientation R180, so the key chain is a U along the spine
+that turns in the east column and ends beside the epoch unit. The plain
+channels between partitions are at most 12 um wide. The west column, about
+20 um wide, holds the key input and stamp registers, the epoch unit and the
+result register. The east column, about 20 um wide, holds the turn
+register. The hub sits in the spine at the middle of the block, with a pair
+stage beside each partition pair.
+
+The key input and result ports are on the west edge, and ``clk`` enters on
+the west edge at the spine, with ``rst_n`` beside it. The register port,
+``reg_clk``, ``reg_rst_n`` and the scan ports are on the south edge at the
+channel between levels 5 and 6, which is the wider middle channel.
+
+12.2 Partition
+--------------
+
+A partition is about 130 x 130 um. In its own frame the key enters on the
+west edge and leaves on the east edge in a band along the south edge, and
+the spine pins and the clock pin are on the south edge, which faces the
+spine in both orientations. The four macros stand upright along the north
+edge in the order B0H0, channel, B1H0, B0H1, channel, B1H1, so that each
+bank-0 macro faces its bank-1 partner across the channel that holds that
+half's bank multiplexer and read register.
+
+The outline is sized from the synthesized netlist for 54% utilization
+including macros and taps. Flops are counted at their scan-flop size. The
+side is sqrt((cells + macros + taps) / 0.54), and the die adds the core
+margin and is rounded up to 2.16 um (row, site and M4 track). With the
+estimated content (macros 5,618 um², taps about 120 um², 3,200 scan flops
+1,166 um², 18,800 other cells at about 0.106 um², 1,993 um²) the content is
+8,897 um², and the side is about 128 um, so the outline is about 130 x
+130 um. This figure is an estimate until the floorplan of the first
+synthesis has been recorded in the run table.
+
+12.3 Layers and power
+---------------------
+
+Partitions route signals on M1 to M6 and bring their supplies out on M7
+straps. The top routes on M1 to M7, and its power grid uses M8 and M9 over
+the whole block, fed from bump positions that the top floorplan states. The
+static IR-drop limit of 2.5% per rail is shared as 1.0% inside a partition
+and 1.5% at the top, with 3 mW per node macro.
+
+12.4 Partition port budgets
+---------------------------
+
+The partition is timed alone with budgets on its ports, counted from the
+mean clock arrival at its own registers. An east output leaves a register at
+the east edge, so its budget keeps clock to output and the port buffer
+inside the partition. A west input comes from the previous level's east
+register through a channel of at most 12 um. Its external delay is the
+previous level's own output share, the channel wire and an allowance for the
+difference in clock arrival between levels. The spine pins face the pair
+stage registers with the same split. The budgets that the flow uses are
+listed below, in ps for the functional mode. In the shift mode every
+partition port has 3,000 ps in and out.
+
+.. table:: Partition port budgets (kept by the flow's partition constraints)
+
+   ========================================  ==========  ======================================
+   Ports                                     Budget      Derivation
+   ========================================  ==========  ======================================
+   ``out_*`` (east bundle)                   600 out     909 - 27 - 600 = 282 ps inside for
+                                                         clock to output and port buffer
+   ``in_*`` (west bundle)                    450 in      282 ps of the previous level, 10 ps
+                                                         of channel, 158 ps clock allowance;
+                                                         432 ps left for stage A
+   ``sp_wake``, ``sp_cmd_*``                 450 in      as the west bundle, from a pair stage
+   ``sp_rsp_*``, ``sp_corrected``            600 out     as the east bundle, to a pair stage
+   ``rst_n``                                 600 in      reaches only the partition reset stage
+   ``level_id``                              450 in      tied at the top, timed as the spine
+   ``scan_in``, ``scan_out``                 450, 600    chains run between mirror levels
+   ========================================  ==========  ======================================
+
+The top checks these budgets against the routed channels and the clock
+arrival of each partition. A budget changes here and in the partition
+constraints together.
+
+13. Protocol Checks
+===================
+
+The epoch protocol and the epoch unit's pipeline were model-checked with
+Rumur before the RTL, at the smallest sizes at which requests collide.
+``make model`` builds and runs both models with 2 threads and a limit of
+five minutes each, and fails on any error, unreached cover, unproven
+liveness property or time-out. Both models pass. The last run is
+summarized below.
+
+.. table:: Model runs
+
+   ===================  ===================================  =========  ============
+   Model                Size                                 States     Time
+   ===================  ===================================  =========  ============
+   ``epoch_messages``   2 levels of 4 nodes, 2 keys in       2,589,900  about 110 s
+                        flight, epochs modulo 4, spine
+                        queue of 2
+   ``epoch_pipeline``   one far level of 3 nodes, 3 key      15,632     about 1 s
+                        stages, epochs modulo 4
+   ===================  ===================================  =========  ============
+
+13.1 Models
+-----------
+
+``epoch_messages`` holds software, the register-port handshake with both
+synchronizers and a port reset, the hub, the epoch unit and two levels, all
+exchanging messages. Software builds a shadow tree (ALLOC of a child block
+and of a root, WRITE of each node), may share the live child block, retires
+the replaced nodes, commits, and repeats. Keys are stamped, read level 0 and
+level 1, and retire. A message that a state does not expect is an error.
+``epoch_pipeline`` advances one clock edge per step, with the epoch unit's
+counters, swap and drained test, the key input and result registers, the
+hub's wake and command registers, both pair stages, the far level's root
+gate, holding and FOLD registers, a two-cycle ALLOC search, the bitmaps and
+the answer path. The hubs of both models send FOLD while a node operation
+is outstanding, and the pipeline model's hub issues a command every cycle,
+FOLD first. This is more than the hub of section 5.2 does, so that FOLD can
+meet a held node operation and an ALLOC at the allocator.
+
+Both models check:
+
+* ownership: a node of the live tree, of the draining tree while a key of
+  its epoch is in flight, or of the shadow is never free and never handed
+  out by ALLOC;
+* data: every node that a key reads is on the path of its epoch's tree as
+  committed, and no WRITE reaches a node of the live or draining tree;
+* order: every result's epoch is live or draining, the in-flight counts
+  match the keys in flight, and every acknowledge answers the request
+  outstanding;
+* no leak: between operations every node is free, live or in the shadow;
+* deadlock: from every state software can reach an idle port with no commit
+  busy.
+
+13.2 Findings and decisions
+---------------------------
+
+The models found the cases below, each as a counterexample of a variant
+that lacked the rule, and the rule is part of this specification.
+
+* A FOLD that reaches a level whose holding register holds an ALLOC or a
+  WRITE waiting for its slot would overwrite it. FOLD therefore has its own
+  register (section 3.2).
+* A RETIRE executed during a drain is freed by that drain's FOLD while the
+  live tree still uses the node. RETIRE is withheld until FOLD has been
+  applied (section 4.4).
+* If the port leaves reset while the hub still executes an abandoned write,
+  the old acknowledge answers the next request. The reset length and the
+  acknowledge-low condition prevent this (section 8.2).
+* A key accepted in the swap cycle that is stamped with the new epoch but
+  counted into the drain breaks the counts. The stamp uses the values
+  before the swap (section 4.1).
+* Without ``sp_wake`` a command reaches a level whose gate is closed and is
+  lost (section 5.2).
+* An ALLOC clear that ignores a FOLD at the same edge loses the freed nodes.
+  The free bitmap has one next-state expression (section 3.3).
+* A drained test that fires one result early lets FOLD run while a key of
+  the old epoch is still in flight.
+
+The following were decided while writing the models.
+
+* If ``commit_busy`` falls before the farthest level has applied FOLD, a
+  released RETIRE can be applied first when messages may be reordered. The
+  spine is in order and of fixed latency, so ownership would hold even if
+  ``commit_busy`` fell when FOLD leaves the hub, but STATUS[2] would then
+  be low before FOLD has been applied. ``commit_busy`` is therefore held at
+  least to the edge of the farthest FOLD application. The pipeline model
+  uses that earliest edge, and the hub's later edge is safe by the same
+  argument.
+* With software that retires the replaced root before every commit, a
+  COMMIT is never withheld, because the RETIRE ahead of it already waited.
+  The hub still withholds a COMMIT for software that commits without
+  retiring.
+* A port reset is tried in the message model only during a node write,
+  which software can repeat without harm. Software recovers the other
+  operations by reading STATUS and ALLOC.
+* A swap with no key of the old epoch in flight requests FOLD at once, and
+  ``draining`` does not rise.
+
+13.3 What the models leave out
+------------------------------
+
+The models leave out READ, the key slot of a WRITE or READ against the key
+stream, the core reset, ECC and node errors, levels beyond two (messages)
+and one (pipeline), block sizes other than 1 and 2 nodes (messages) and 1
+node (pipeline), node contents other than the child pointer, the hub's and
+the key stages' root gates, and epochs modulo 16. The key pipeline is cut
+from 36 stages to 2 positions (messages) and 3 stages (pipeline), which the
+loop does not depend on. These are covered by the testbench (section 14).
+
+14. Test Plan
+=============
+
+The self-checking testbench compares the engine against the reference model
+over the runs ``workload``, ``idle``, ``update``, ``errors``, ``core_reset``,
+``reg_reset``, ``min_reset``, ``review``, ``splits`` and ``fold_alloc``. The
+``workload`` run measures the throughput and latency and gives the activity
+for power. Beside the bench, the four-state Icarus run checks that no
+control output is unknown after reset, a scan shift simulation passes
+patterns through every chain, and ``make model`` runs the protocol models.
+
+14.1 Test cases from the protocol models
+----------------------------------------
+
+Each counterexample of section 13.2 is a test case, described below.
+
+.. table:: Test cases from counterexamples
+
+   ====  ===============================================  ========================================  ============
+   No.   Stimulus                                         Pass condition                            Run
+   ====  ===============================================  ========================================  ============
+   M1    Commit tree B while keys of tree A are in        The RETIRE is acknowledged only after     update
+         flight, then write a RETIRE of B's root at       STATUS[2] falls. Keys on B classify
+         once.                                            correctly until the next commit, and an
+                                                          ALLOC does not return B's root before
+                                                          the next commit's FOLD.
+   M2    Start a WRITE to level 7 under key traffic,      The acknowledge answers the new request,  reg_reset
+         assert ``reg_rst_n`` for its minimum length      whose effect is visible, and no access
+         after the request has crossed, then make a       is acknowledged twice or lost.
+         new access in the first cycle after the reset.
+   M3    Write a node of level 7 under full key           The node holds the written data and the   update
+         traffic while the old epoch drains, so that      retired nodes are free after STATUS[2]
+         FOLD arrives while the WRITE waits for its       falls.
+         slot.
+   M4    After a commit, poll STATUS until STATUS[2]      The freed nodes are allocatable at once,  fold_alloc
+         falls, then ALLOC and RETIRE in the farthest     and the new RETIRE is not freed until
+         level at once.                                   the next commit.
+   M5    Commit while ``key_valid`` is high, moving the   Every key accepted up to and including    update
+         COMMIT over the key stream cycle by cycle.       the swap cycle walks the old tree, every
+                                                          later key the new tree.
+   M6    Issue every command (ALLOC, WRITE, RETIRE,       Each command takes effect exactly once,   review
+         COMMIT, FOLD through a drain) from a fully       and no key reaches a level whose gate is
+         idle engine with all gates closed.               closed.
+   M7    Move an ALLOC in one level over the cycles       The free-node count after the FOLD        fold_alloc
+         around a FOLD that frees nodes there.            equals the count from the model.
+   M8    Commit with exactly one key of the old epoch     FOLD follows the last old result and      update
+         in flight, and with none.                        that key's result is correct.
+   ====  ===============================================  ========================================  ============
+
+14.2 Other test cases
+---------------------
+
+The remaining cases follow the interface document and the design review.
+Every split at the built ``NUM_BOUNDS`` is reached with keys at the largest
+*a* and *b* (``splits``). The first key after a long idle period is
+classified correctly, and the outputs stay quiet while idle (``idle``).
+Every error case of section 4 of the interface document, a corrected error
+in either half, and the register map corners are checked (``errors``). Each
+reset is applied alone in mid-traffic, with an access and a key in the
+first cycle after it (``core_reset``, ``reg_reset``), at its minimum length
+alone and together from a random start and in each cycle of a transfer
+between the clocks (``min_reset``). A node is written, retired, folded,
+rewritten with other data and read back, and a reset of an idle engine with
+allocated nodes is followed by a free-node count (``review``). The
+throughput is at least 99.9% of key slots over the sustained run, less one
+slot per node operation, and the latency is 36 cycles (``workload``).
+
+15. Sizes
+=========
+
+The planned sizes are listed below. Both cell counts are estimates and
+stay so until the first synthesis of each level at the built
+``NUM_BOUNDS`` is recorded in the run table.
+
+.. table:: Planned sizes
+
+   ====================  ============  ==============================================
+   Item                  Estimate      Derivation
+   ====================  ============  ==============================================
+   partition instances   22,000        key pipeline 1,400 flops, node registers 500,
+                                       bitmaps 1,024, about 3,200 flops in all, with
+                                       compare, SEC-DED and allocator logic
+   top instances         12,000        about 3,400 flops with the hub and spine
+   block instances       188,000       8 x 22,000 + 12,000
+   SRAM macros           32            4 per partition
+   partition outline     130 x 130 um  section 12.2
+   block outline         585 x 295 um  section 12.1
+   ====================  ============  ==============================================
+
+16. Kit Update
+==============
+
+After the first sign-off the kit withdraws the xp33 drive of every cell,
+every SLVT flop (scan flops included) and the three-high AOI and OAI
+family, and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7.
+A build step derives the updated Liberty and technology files from the
+installed kit into the build folder, and none of them is committed. The
+update is closed by an ECO script on the signed-off partition and top
+databases. It keeps the outlines, the macro placement and the partition
+pins, replaces every withdrawn cell, repairs timing with the raised
+capacitance, and changes fewer than 6% of the instances at each level. The
+frozen RTL and scripts stay as they are, and any RTL or test change is a
+patch that the build applies to a copy. The ECO has its own sign-off
+configuration with the same limits, and the spare placement and routing
+room of the floorplan is kept for it.

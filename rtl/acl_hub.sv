@@ -65,8 +65,8 @@ module acl_hub
 
   localparam logic [31:0] ID_VALUE       = {16'h0AC1, 8'(NUM_BOUNDS), 8'h01};
 
-  // FOLD reaches the far pairs 2 cycles after it leaves the hub and takes
-  // effect there within 4 more; commit busy is held until then
+  // FOLD reaches the far pairs 2 cycles after it leaves the hub and must
+  // take effect there within 4 more, so commit busy is held that long
   localparam logic [2:0]  FOLD_WAIT      = 3'd5;
 
   typedef enum logic [2:0] {

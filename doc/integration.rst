@@ -1,0 +1,158 @@
+==========================================
+ACL Tree-Walk Engine: Integration Notes
+==========================================
+
+1. Block
+========
+
+``acl_top`` is a hard block of about 585 x 295 um on ASAP7, one for each of
+the eight ingress pipes. It contains eight hardened ``acl_part`` partitions
+and 32 ``fakeram_256x128`` macros. Its ports, registers and behaviour are
+given in *ACL Tree-Walk Engine: Ports, Registers and Behaviour*, and its
+structure, floorplan and clocking in *ACL Tree-Walk Engine: Specification*.
+The block uses M1 to M9 inside its outline: signals on M1 to M7 and its
+power grid on M8 and M9. Chip routing over the block is not offered.
+
+The pins sit on two edges. The key input, the result output, ``clk`` and
+``rst_n`` are on the west edge, and the register port, ``reg_clk``,
+``reg_rst_n`` and the scan ports are on the south edge at the channel
+between levels 5 and 6. The parser abuts the west edge.
+
+2. Hand-off Views
+=================
+
+The views are built by the Makefile from a clean checkout and the installed
+tools. The partition's LEF and Liberty are built for the top flow today, and
+the hand-off target for the whole set is still open (section 8). The views
+are listed below for each level, because the partition is delivered with
+the top for the chip's own hierarchical checks.
+
+.. table:: Hand-off views
+
+   ==========  ======================  =============================================
+   View        Levels                  Content
+   ==========  ======================  =============================================
+   GDS         ``acl_top``             merged layout with the partitions; the node
+                                       memory is an abstract view in the kit
+   LEF         ``acl_top``,            abstract with pins, obstructions and
+               ``acl_part``            supply pins
+   Liberty     ``acl_top``,            timing model, SS 0.63 V 100 C and FF, for
+               ``acl_part``            each mode
+   netlist     ``acl_top``,            Verilog gate netlist after the final stage,
+               ``acl_part``            with scan chains stitched
+   SPEF        ``acl_top``,            extracted parasitics, one file for each
+               ``acl_part``            corner
+   SDC         ``acl_top``,            one set for each mode (``func``, ``shift``),
+               ``acl_part``            selected by ``SIGNOFF_MODE``
+   ==========  ======================  =============================================
+
+The node memory has a typical timing view only, so every timing view of the
+block carries the memory derate and its figures are estimates. No view is
+committed to the repository. Each is rebuilt from the signed-off database
+and, after the kit update, from the ECO database.
+
+3. Clocks and Resets
+====================
+
+The clocks and resets at the boundary are listed below.
+
+.. table:: Clocks and resets at the boundary
+
+   ==============  ===========  ===========  =================================================
+   Pin             Functional   Shift        Requirement
+   ==============  ===========  ===========  =================================================
+   ``clk``         909 ps       10 ns        free-running in every mode, also during
+                                             ``reg_rst_n``
+   ``reg_clk``     4.0 ns       10 ns        asynchronous to ``clk``
+   ``rst_n``       async        3.0 ns       minimum length as the interface document
+                                             gives, synchronized inside
+   ``reg_rst_n``   async        3.0 ns       minimum length as the interface document
+                                             gives, synchronized inside
+   ==============  ===========  ===========  =================================================
+
+The ``reg_*`` ports are timed against ``reg_clk`` at the block pin. Where the
+chip divides ``reg_clk`` from another clock, it must bring that divided clock,
+or its phase, to the ``reg_clk`` pin and time the register port against it.
+The two clocks are asynchronous in the block's constraints, and the only
+crossings are the synchronized request and acknowledge. The chip may
+assert either reset alone. ``scan_mode`` high makes both reset pins drive
+the resets directly, and it must be low in functional operation.
+
+4. Port Timing Budgets
+======================
+
+The budgets are external delays at the block pins, counted from the clock
+edge at the pin, with zero minimum delay for hold. They are listed below.
+
+.. table:: Port budgets
+
+   ==========================================  =========  ============  ===================
+   Ports                                       Mode       Budget        Clock
+   ==========================================  =========  ============  ===================
+   ``key_valid``, ``key_data``, ``key_tag``    func       360 ps in     ``clk``
+   ``key_ready``, ``res_*``                    func       410 ps out    ``clk``
+   ``reg_req``, ``reg_write``, ``reg_addr``,   func       2.0 ns in     ``reg_clk``
+   ``reg_wdata``
+   ``reg_ack``, ``reg_rdata``                  func       2.0 ns out    ``reg_clk``
+   ``scan_*`` and every other port             shift      3.0 ns in     ``clk`` or
+                                                          and out       ``reg_clk``
+   ==========================================  =========  ============  ===================
+
+The 360 ps input budget assumes that the parser's output registers abut the
+west edge, and leaves 522 ps inside the block (909 ps less 360 ps and the
+27 ps setup uncertainty). The 410 ps output budget leaves the block 472 ps
+from the clock edge to the pin. ``key_ready`` leaves a register and is
+gated only by the synchronized core reset.
+
+5. Drivers and Loads
+====================
+
+Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driving the pin,
+and every output drives 10 fF. The chip must not drive an input more weakly
+or load an output more heavily than that, or it must time the port with its
+own driver and load.
+
+6. Power
+========
+
+The block has one supply pair. Its grid runs on M8 and M9 over the whole
+outline and connects to each partition's M7 straps. The static IR-drop
+limit of 2.5% per rail within the block is shared as 1.0% inside a
+partition and 1.5% at the top, with 3 mW per node macro, and counts from the
+block's supply pins. The chip's drop up to those pins is outside this
+budget. The grid is fed from bump positions that the top floorplan must
+state. These positions are not fixed yet (section 8).
+
+With no keys and no updates and the clocks running, the standard-cell power
+is at most 15% of its value at full load, because each partition and the
+spine are gated at their clock roots.
+
+7. Scan
+=======
+
+The block has 20 chains. Chains 0 to 18 shift on ``clk`` and chain 19 on
+``reg_clk``. Chains 0 to 15 pass through two partitions each, as section 7
+of the interface document gives. The chip connects ``scan_in[19:0]`` and
+``scan_out[19:0]`` to its test controller, drives ``scan_en`` (shift enable
+and test enable of every clock gate) and ``scan_mode``, and shifts at
+10 ns on both clocks. No chain is longer than about 2,000 flops. The
+synchronizer first stages are not on any chain.
+
+8. Open Items
+=============
+
+The block is not signed off. The items below are still open.
+
+* The bump positions that feed the M8 and M9 grid are not stated.
+* The outline (about 585 x 295 um) and the pin positions are estimates until
+  the floorplan from the first synthesis at the built ``NUM_BOUNDS`` is
+  recorded.
+* Clock insertion delays at ``clk`` and ``reg_clk`` are not known before
+  clock-tree synthesis.
+* The chain lengths come from the stitched netlist.
+* Full-load and idle power figures come from the sustained bench run's
+  activity on the routed database.
+* The Makefile has no hand-off target yet for GDS, netlist, SPEF and the
+  block's own LEF and Liberty.
+* Sign-off at partition and top, the kit-update ECO and its sign-off are
+  still to run, so no view above is final.

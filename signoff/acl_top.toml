@@ -45,3 +45,9 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "reset pins, each sampled by a two-flop synchronizer in its own domain"
 
+
+# Own checks, each shown to fail on a planted fault
+[[fault]]
+patch   = "tests/faults/reg_ack_no_reset.patch"
+command = "scripts/four_state.sh"
+says    = "FOUR-STATE FAIL"

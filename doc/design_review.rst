@@ -21,15 +21,15 @@ are run by ``make model`` and pass.
    ===  ===============================================  ========  ===============================================  ==========================================
    No.  Failing case                                     Severity  Fix                                              Covered by
    ===  ===============================================  ========  ===============================================  ==========================================
-   R1   On an idle engine a spine command reaches a      serious   ``sp_wake`` runs one cycle ahead of every        ``review``; ``epoch_pipeline`` model
+   R1   On an idle engine a spine command reaches a      serious   ``sp_wake`` runs one cycle ahead of every        ``review``, ``epoch_pipeline`` model
         level whose root gate is closed and is lost, so            command on the same path, spine stage valids
         a lost FOLD leaks nodes and a lost ALLOC hangs             clear after use, and the hub gate stays open
         the port. A held spine stage can replay.                   while a stage holds a command.
-   R2   The root-gate enable had no reset term, so       serious   The reset is in every gate enable, the enable    four-state run; ``min_reset``; ``review``
+   R2   The root-gate enable had no reset term, so       serious   The reset is in every gate enable, the enable    four-state run, ``min_reset``, ``review``
         power-up values below a closed gate survive:               register resets to 1, and the minimum reset
         X on ``res_valid``, a phantom result, old                  length counts the gate.
         bitmaps after reset.
-   R3   At ``NUM_BOUNDS`` = 12, split 4 or 8 gives a     serious   *wa* and *wb* by clog2, blocks of                ``splits``; block-size table of the
+   R3   At ``NUM_BOUNDS`` = 12, split 4 or 8 gives a     serious   *wa* and *wb* by clog2, blocks of                ``splits``, block-size table of the
         child offset up to 72, outside a 64-node                   2^(wa+wb) nodes, ALLOC up to 128, and a split    specification
         block.                                                     above ``NUM_BOUNDS`` is a node error.
    R4   A 130 x 120 um partition at 54% holds 8,424      serious   Outline sized from the first synthesis, about    floorplan sizing of the first synthesis;
@@ -37,23 +37,23 @@ are run by ``make model`` and pass.
    R5   The root-gate enable register clocked near the   serious   Clock it at the mean arrival of the port         partition ``clocks`` check after clock
         clock pin is 150 to 200 ps ahead of the port               registers, or list it as a timing offset with    tree synthesis (planned)
         registers, beyond the 45 ps port-skew limit.               its reason.
-   R6   Level 0 is driven from the key register, so no   minor     A stamp register follows the key input           ``idle``; ``review``
+   R6   Level 0 is driven from the key register, so no   minor     A stamp register follows the key input           ``idle``, ``review``
         registered wake can lead the first key after               register, whose valid is level 0's wake.
         idle.                                                      Latency becomes 36 cycles.
    R7   Keys are accepted during the two cycles in       minor     ``key_ready`` is forced low by the               ``core_reset``
         which the reset crosses its synchronizer.                  synchronized reset after its register, and keys
                                                                    in flight are discarded without a result.
-   R8   An ALLOC clearing its block from a bitmap value  minor     One next-state expression on the current value   ``fold_alloc``; ``epoch_pipeline`` model
+   R8   An ALLOC clearing its block from a bitmap value  minor     One next-state expression on the current value   ``fold_alloc``, ``epoch_pipeline`` model
         read before a FOLD loses the freed nodes.                  for every free-bitmap update.
    R9   The read-path estimate used the macro's          minor     Budget 240 ps with the 10% derate.               placed timing of the read path at SS
         typical 218 ps without its derate.                                                                          (planned)
    R10  The kit's macro model ORs write data into the    minor     A plain-write model for the project's own        ``review``
         word, so a rewritten node reads back with                  simulations, named as the macro's model in the
         multi-bit errors.                                          sign-off configuration.
-   A    A RETIRE sent while the old epoch drains is      serious   RETIRE and a new COMMIT are withheld, neither    ``update``; ``epoch_messages`` and
+   A    A RETIRE sent while the old epoch drains is      serious   RETIRE and a new COMMIT are withheld, neither    ``update``, ``epoch_messages`` and
         freed by that drain's FOLD although the live               executed nor acknowledged, from the swap until   ``epoch_pipeline`` models
         tree still uses the node.                                  FOLD has been applied in every level.
-   B    After a register-port reset an old acknowledge   serious   ``reg_rst_n`` lasts at least 32 ``reg_clk``      ``reg_reset``; ``min_reset``;
+   B    After a register-port reset an old acknowledge   serious   ``reg_rst_n`` lasts at least 32 ``reg_clk``      ``reg_reset``, ``min_reset``;
         answers a new request, which never runs.                   cycles (longest core operation and both          ``epoch_messages`` model
                                                                    synchronizers), the held flops are not reset,
                                                                    and no new request is taken until the

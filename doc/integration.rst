@@ -32,8 +32,9 @@ the top for the chip's own hierarchical checks.
    ==========  ======================  =============================================
    View        Levels                  Content
    ==========  ======================  =============================================
-   GDS         ``acl_top``             merged layout with the partitions; the node
-                                       memory is an abstract view in the kit
+   GDS         ``acl_top``             merged layout with the partitions, the node
+                                       memory left as an abstract because the kit
+                                       has no layout of it
    LEF         ``acl_top``,            abstract with pins, obstructions and
                ``acl_part``            supply pins
    Liberty     ``acl_top``,            timing model, SS 0.63 V 100 C and FF, for

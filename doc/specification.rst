@@ -89,8 +89,8 @@ west pins (``in_valid`` high) in cycle *t*.
    ======  ===================  ==============================================================
    Stage   Register at edge     Work
    ======  ===================  ==============================================================
-   A       *t* + 1              ``in_node`` drives the macro address and enables; the macros
-                                register them; the key bundle is captured
+   A       *t* + 1              ``in_node`` drives the macro address and enables, which the
+                                macros register, and the key bundle is captured
    RD      *t* + 2              macro read, bank multiplexer, read register
    EC      *t* + 3              SEC-DED correction of both halves, free-bit check of the
                                 address, ``split`` and field-index checks, node register
@@ -156,10 +156,10 @@ A COMMIT write reaches the epoch unit as a commit request. It is executed
 in the first cycle in which ``commit_busy`` is low and then swaps at that
 edge:
 
-* ``drain_count`` takes ``live_count`` + accept - (retiring live result);
+* ``drain_count`` takes ``live_count`` + accept - (retiring live result).
 * ``live_count`` is cleared, ``live_epoch`` increments modulo 16,
-  ``live_root`` takes the new root and ``root_valid`` is set;
-* ``commit_busy`` is set;
+  ``live_root`` takes the new root and ``root_valid`` is set.
+* ``commit_busy`` is set.
 * ``draining`` is set, unless the new ``drain_count`` is zero, in which case
   FOLD is requested at once and ``draining`` stays low.
 
@@ -299,8 +299,8 @@ synchronizers and the CORRECTED counter are on the ungated clock. Data
 registers below the root gates load on their stage valids, and synthesis
 turns these load enables into clock gates. Every clock gate has its test
 enable tied to ``scan_en``. With no key and no update, only the enable
-registers, the synchronizers and the clock tree up to the root gates are
-clocked, which keeps idle standard-cell power within 15% of full load.
+registers, the synchronizers, the CORRECTED counter and the clock tree up
+to the root gates are clocked, which keeps idle standard-cell power within 15% of full load.
 
 8. Resets
 =========
@@ -346,8 +346,9 @@ The synchronized port reset clears the request level, ``reg_ack`` and
 ``reg_rdata``, and leaves the held address, data and direction flops as they
 are. It does not touch the core, so lookups continue. An access that the hub
 has started is completed, and its acknowledge falls once the request level
-has crossed low. The minimum length makes sure that this has happened and
-that the synchronized acknowledge is low before the port leaves reset. The
+has crossed low. The minimum length, at least 140 ``clk`` cycles at the
+nominal periods, makes sure that this has happened and that the
+synchronized acknowledge is low before the port leaves reset. The
 port then takes no new request until the synchronized acknowledge is low,
 so an old acknowledge can never answer a new request.
 
@@ -492,7 +493,9 @@ previous level's own output share, the channel wire and an allowance for the
 difference in clock arrival between levels. The spine pins face the pair
 stage registers with the same split. The budgets that the flow uses are
 listed below, in ps for the functional mode. In the shift mode every
-partition port has 3,000 ps in and out.
+partition port has 3,000 ps in and out. This table is kept by the flow and
+holds the values of the partition constraints, and a change is made in both
+together.
 
 .. table:: Partition port budgets (kept by the flow's partition constraints)
 
@@ -502,7 +505,7 @@ partition port has 3,000 ps in and out.
    ``out_*`` (east bundle)                   600 out     909 - 27 - 600 = 282 ps inside for
                                                          clock to output and port buffer
    ``in_*`` (west bundle)                    450 in      282 ps of the previous level, 10 ps
-                                                         of channel, 158 ps clock allowance;
+                                                         of channel, 158 ps clock allowance,
                                                          432 ps left for stage A
    ``sp_wake``, ``sp_cmd_*``                 450 in      as the west bundle, from a pair stage
    ``sp_rsp_*``, ``sp_corrected``            600 out     as the east bundle, to a pair stage
@@ -512,8 +515,7 @@ partition port has 3,000 ps in and out.
    ========================================  ==========  ======================================
 
 The top checks these budgets against the routed channels and the clock
-arrival of each partition. A budget changes here and in the partition
-constraints together.
+arrival of each partition.
 
 13. Protocol Checks
 ===================
@@ -555,19 +557,19 @@ is outstanding, and the pipeline model's hub issues a command every cycle,
 FOLD first. This is more than the hub of section 5.2 does, so that FOLD can
 meet a held node operation and an ALLOC at the allocator.
 
-Both models check:
+Both models check the properties below.
 
-* ownership: a node of the live tree, of the draining tree while a key of
+* Ownership. A node of the live tree, of the draining tree while a key of
   its epoch is in flight, or of the shadow is never free and never handed
-  out by ALLOC;
-* data: every node that a key reads is on the path of its epoch's tree as
-  committed, and no WRITE reaches a node of the live or draining tree;
-* order: every result's epoch is live or draining, the in-flight counts
+  out by ALLOC.
+* Data. Every node that a key reads is on the path of its epoch's tree as
+  committed, and no WRITE reaches a node of the live or draining tree.
+* Order. Every result's epoch is live or draining, the in-flight counts
   match the keys in flight, and every acknowledge answers the request
-  outstanding;
-* no leak: between operations every node is free, live or in the shadow;
-* deadlock: from every state software can reach an idle port with no commit
-  busy.
+  outstanding.
+* No leak. Between operations every node is free, live or in the shadow.
+* Deadlock. From every state software can reach an idle port with no
+  commit busy.
 
 13.2 Findings and decisions
 ---------------------------

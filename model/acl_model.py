@@ -1,13 +1,9 @@
 # ============================================================================
 # acl_model.py : reference model of the ACL tree-walk engine
 # ============================================================================
-"""Reference model of acl_top as seen from its ports.
-
-The model covers the node format, the SEC-DED code, the child address, the
-per-level allocator, commit and fold, and the register map. Timing is not
-modelled: every register access takes effect in program order, and the fold
-that follows a commit is applied by settle(), or implicitly before a RETIRE
-or COMMIT (both are withheld by the engine until the fold is applied).
+"""Timing is not modelled. Register accesses take effect in program order,
+and the fold that follows a commit is applied by settle(), or before a
+RETIRE or COMMIT, because the engine withholds both until the fold.
 """
 
 NUM_LEVELS = 8

@@ -42,10 +42,12 @@ module acl_tb;
   // ==========================================================================
   // Design under test
   // ==========================================================================
-  logic         clk;
-  logic         rst_n;
-  logic         reg_clk;
-  logic         reg_rst_n;
+  // Declaration values take effect before any process, so the random
+  // power-up fill of the simulator gives no clock edge at time zero.
+  logic         clk       = 1'b0;
+  logic         rst_n     = 1'b0;
+  logic         reg_clk   = 1'b0;
+  logic         reg_rst_n = 1'b0;
   logic         key_valid;
   logic [319:0] key_data;
   logic [15:0]  key_tag;
@@ -102,7 +104,7 @@ module acl_tb;
   int           num_keys;
   int           num_phases;
   int           num_bounds;
-  bit           failed;
+  bit           failed = 1'b0;
 
   task automatic fail(input string reason);
     if (!failed) begin
@@ -166,8 +168,8 @@ module acl_tb;
   longint rrst_rise;
   int  raise_count;
 
-  bit  checks_on;
-  bit  reg_checks_on;
+  bit  checks_on     = 1'b0;
+  bit  reg_checks_on = 1'b0;
 
   // ==========================================================================
   // Key side (everything on the falling edge of clk)

@@ -875,11 +875,17 @@ def run_reg_reset(nb, seed):
     prog.wait_reset()
     prog.rd(m.REG_ID)
 
-    # Reset stepped across one handshake
+    # Reset stepped across one handshake. The abandoned node WRITE rewrites
+    # a shadow node with its own data, so either outcome is the same.
+    shadow = sorted(tree_b.nodes)
     last = prog.engine.wdata[0]
-    for step in range(16):
-        kind = step % 4
+    for step in range(20):
+        kind = step % 5
         value = rng.getrandbits(32)
+        if kind == 4:
+            node = shadow[(step * 7) % len(shadow)]
+            prog.load_wdata(tree_b.nodes[node])
+            last = prog.engine.wdata[0]
         prog.reg_reset(RRST_MIN, delay=step)
         if kind in (0, 3):
             prog.wr(m.REG_WDATA, value, flags=FLAG_ABANDON)
@@ -890,10 +896,16 @@ def run_reg_reset(nb, seed):
             prog.wait_reset()
             prog.rd(m.REG_WDATA, last)
             value = last
-        else:
+        elif kind == 2:
             prog.rd(m.REG_STATUS, flags=FLAG_ABANDON)
             prog.wait_reset()
             prog.rd(m.REG_STATUS)
+            value = last
+        else:
+            prog.wr(m.REG_COMMAND, m.command_word(m.OP_WRITE, *node),
+                    flags=FLAG_ABANDON)
+            prog.wait_reset()
+            prog.read_node(*node)
             value = last
         prog.wr(m.REG_WDATA, value)
         last = value

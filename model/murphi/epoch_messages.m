@@ -755,9 +755,8 @@ ruleset l : level_t do
          | (draining & in_tree(snap_drain, l, c.addr)) then
         error "WRITE of a node in use";
       endif;
-      level[l].mem[c.addr] := c.word;
-      if l = 1 then
-        undefine level[l].mem[c.addr];
+      if l = 0 then
+        level[l].mem[c.addr] := c.word;
       endif;
     case OP_RETIRE:
       nodes := block_nodes(c.size);

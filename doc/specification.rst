@@ -184,8 +184,9 @@ withheld: the hub neither executes nor acknowledges them. A RETIRE names
 nodes of the live tree that the next shadow replaces, so it must be freed by
 the next commit's FOLD and not by the current one, which would free a node
 that the live tree still uses. ALLOC, WRITE and READ are executed at once
-while a commit is busy. A withheld request whose ``reg_req`` falls before it
-is released (a register-port reset) is dropped without effect.
+while a commit is busy. A withheld request whose request level falls before
+it is released, which only a register-port reset can cause, is dropped
+without effect.
 
 4.5 Node reuse
 --------------

@@ -298,9 +298,10 @@ acknowledged after the swap.
 The keys of the old epoch then drain. When the old epoch's in-flight
 count reaches zero, the top sends FOLD to all levels. FOLD sets every free
 bit whose retired bit is set and clears the retired bitmap, in one cycle.
-STATUS[1] (draining) is high from the swap until the count reaches zero,
-and STATUS[2] (commit busy) from the swap until FOLD has been applied in
-every level.
+STATUS[1] (draining) is high after the swap while keys of the old epoch
+are in flight, so it stays low for a swap with none in flight. STATUS[2]
+(commit busy) is high from the swap until FOLD has been applied in every
+level.
 
 6.4 Requests that meet
 ----------------------
@@ -319,9 +320,11 @@ The outcomes where requests meet on one resource are listed below.
    ALLOC and FOLD at one level in one   both take effect: the block is cleared and the
    cycle                                retired nodes are freed
    a second COMMIT while commit busy    withheld (not acknowledged) until FOLD has been
-                                        applied, then executed
+                                        applied, then executed; dropped without effect
+                                        if the request falls first (a port reset)
    RETIRE while commit busy             withheld until FOLD has been applied, so that it
-                                        is freed by the next commit and not this one
+                                        is freed by the next commit and not this one;
+                                        dropped if the request falls first
    WRITE, READ, ALLOC while commit      executed at once
    busy
    register access during a core        not acknowledged during the reset; executed

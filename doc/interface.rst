@@ -203,7 +203,10 @@ On a read the syndrome *s* is the XOR of the positions of all set bits of
 the Hamming word, and *p* is the XOR of all 128 bits. *s* = 0 and *p* = 0
 is clean. *p* = 1 is a single error at position *s* (the parity bit when
 *s* = 0), which is corrected and counted. *s* /= 0 with *p* = 0 is an
-uncorrectable error.
+uncorrectable error. A key lookup adds one to CORRECTED for each level in
+which its node needed a correction, whether in one half or in both, unless
+that read ended in an error (an uncorrectable half or a free node). A
+node READ returns the raw words and counts nothing.
 
 6. Register port
 ================

@@ -84,7 +84,7 @@ abc -D $abc_delay {*}$liberty_args {*}$dont_use_args -dont_use TIE* -constr $con
 setundef -zero
 opt_clean -purge
 hilomap -singleton -hicell $tie_hi_cell H -locell $tie_lo_cell L
-splitnets -ports -format __
+splitnets
 insbuf -buf $buffer_cell A Y
 opt_clean -purge
 check -assert
@@ -92,5 +92,7 @@ check -assert
 # ----------------------------------------------------------------------------
 # Netlist and statistics
 # ----------------------------------------------------------------------------
+# Flops take the names of the registers they drive
+yosys rename -wire -suffix _reg t:$flop_cell
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
 tee -q -o $build_dir/reports/synth_stat.txt stat {*}$liberty_args -liberty $seq_lib {*}[concat {*}[lmap lib $macro_libs(SS) {list -liberty $lib}]]

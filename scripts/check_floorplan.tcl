@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
   }
-  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
     lappend flops $inst
   }
 }

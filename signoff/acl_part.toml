@@ -34,3 +34,11 @@ reason = "scan flops are swapped in and stitched after placement, so the RTL tie
 scheme = "static"
 from   = ["level_id*"]
 reason = "tied at the top to the partition's tree level"
+
+# Own checks, each shown to fail on a planted fault
+[[fault]]
+name    = "rotated_memory"
+build   = "openroad -no_init -no_splash -exit tests/faults/rotate_macro.tcl"
+command = "scripts/check_floorplan.sh build/part/3_place.odb"
+says    = "MISS  macro_order"
+needs   = ["build/part/3_place.odb"]

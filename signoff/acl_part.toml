@@ -9,6 +9,34 @@ synth = "build/part/1_synth.v"
 odb   = "build/part/6_final.odb"
 gds   = "build/part/6_final.gds"
 
+# Port budgets of the partition, derived in the specification from the
+# top's budgets and the floorplan
+[[timing.port]]
+name      = ["in_*", "sp_wake", "sp_cmd_*", "level_id*", "scan_in*", "scan_en", "scan_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["out_*", "sp_rsp_*", "sp_corrected", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
 # Node memory
 [[macro]]
 name  = "fakeram_256x128"

@@ -72,6 +72,8 @@ if {$sdc_driving_cell} {
 # Port budgets
 # ----------------------------------------------------------------------------
 # Budgets count from the mean clock arrival at the partition's registers.
+# As at the top's key ports (360 ps in, 410 ps out), about half the period
+# is left outside, and every boundary register sits at its edge.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -17,7 +17,7 @@ $(PART_BUILD)/synth.sum: FORCE
 	@$(call update_sum,$(PART_RTL) $(FLOW_COMMON) flow/part/synth.tcl)
 
 $(PART_BUILD)/floorplan.sum: FORCE
-	@$(call update_sum,$(FLOW_COMMON) $(PART_SDC) flow/part/floorplan.tcl flow/part/scan.tcl flow/part/pdn.tcl)
+	@$(call update_sum,$(FLOW_COMMON) flow/part/floorplan.tcl flow/part/scan.tcl flow/part/pdn.tcl)
 
 $(PART_BUILD)/place.sum: FORCE
 	@$(call update_sum,$(FLOW_COMMON) $(PART_SDC) flow/part/global_place.tcl flow/part/scan.tcl flow/part/place.tcl)
@@ -54,15 +54,25 @@ $(PART_BUILD)/3_place.odb: $(PART_BUILD)/3_2_scan_stitch.odb
 	$(OPENROAD) flow/part/place.tcl 2>&1 | tee $(PART_LOGS)/3_3_place.log
 
 # ----------------------------------------------------------------------------
+# Placement picture for the run records
+# ----------------------------------------------------------------------------
+PART_LEFS := $(foreach flavor,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+             $(KIT_DIR)/lef/fakeram_256x128.lef
+
+runs/part_place.png: $(PART_BUILD)/3_place.odb flow/part/layout_image.py
+	python3 flow/part/layout_image.py $(PART_BUILD)/3_place.def $@ --lef $(PART_LEFS)
+
+# ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
-.PHONY: part-synth part-floorplan part-place ci-part part-clean
+.PHONY: part-synth part-floorplan part-place part-picture ci-part part-clean
 part-synth: $(PART_BUILD)/1_synth.v
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
 part-place: $(PART_BUILD)/3_place.odb
+part-picture: runs/part_place.png
 ci-part: part-place
 
 part-clean:
 	rm -rf $(PART_BUILD)
 
-HELP_TARGETS += part-synth part-floorplan part-place ci-part part-clean
+HELP_TARGETS += part-synth part-floorplan part-place part-picture ci-part part-clean

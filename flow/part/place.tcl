@@ -75,3 +75,4 @@ if {$slvt_share > 25.0} {
 }
 
 write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

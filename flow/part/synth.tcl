@@ -57,6 +57,9 @@ foreach pattern $synth_dont_use {
 }
 
 dfflegalize -cell {$_DFF_P_} 01
+
+# Flops take the names of the registers they drive
+yosys rename -wire -suffix _reg {t:$_DFF_P_}
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
@@ -92,7 +95,5 @@ check -assert
 # ----------------------------------------------------------------------------
 # Netlist and statistics
 # ----------------------------------------------------------------------------
-# Flops take the names of the registers they drive
-yosys rename -wire -suffix _reg t:$flop_cell
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
 tee -q -o $build_dir/reports/synth_stat.txt stat {*}$liberty_args -liberty $seq_lib {*}[concat {*}[lmap lib $macro_libs(SS) {list -liberty $lib}]]

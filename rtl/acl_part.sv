@@ -98,38 +98,44 @@ module acl_part
   logic                   a_error;
   logic                   a_bank;
   logic                   a_read_command;
+  logic                   a_write_command;
 
   acl_part_stage_a u_stage_a (
-    .clk            (gated_clk),
-    .reset          (reset),
-    .in_valid       (in_valid),
-    .in_key         (in_key),
-    .in_tag         (in_tag),
-    .in_epoch       (in_epoch),
-    .in_node        (in_node),
-    .in_done        (in_done),
-    .in_rule        (in_rule),
-    .in_error       (in_error),
-    .hold_access    (hold_access),
-    .hold_write     (hold_write),
-    .hold_addr      (hold_addr),
-    .hold_data      (hold_data),
-    .access_issue   (access_issue),
-    .mem_enable     (mem_enable),
-    .mem_write      (mem_write),
-    .mem_addr       (mem_addr),
-    .mem_wdata      (mem_wdata),
-    .a_valid        (a_valid),
-    .a_key          (a_key),
-    .a_tag          (a_tag),
-    .a_epoch        (a_epoch),
-    .a_node         (a_node),
-    .a_done         (a_done),
-    .a_rule         (a_rule),
-    .a_error        (a_error),
-    .a_bank         (a_bank),
-    .a_read_command (a_read_command)
+    .clk             (gated_clk),
+    .reset           (reset),
+    .in_valid        (in_valid),
+    .in_key          (in_key),
+    .in_tag          (in_tag),
+    .in_epoch        (in_epoch),
+    .in_node         (in_node),
+    .in_done         (in_done),
+    .in_rule         (in_rule),
+    .in_error        (in_error),
+    .hold_access     (hold_access),
+    .hold_write      (hold_write),
+    .hold_addr       (hold_addr),
+    .hold_data       (hold_data),
+    .access_issue    (access_issue),
+    .mem_enable      (mem_enable),
+    .mem_write       (mem_write),
+    .mem_addr        (mem_addr),
+    .mem_wdata       (mem_wdata),
+    .a_valid         (a_valid),
+    .a_key           (a_key),
+    .a_tag           (a_tag),
+    .a_epoch         (a_epoch),
+    .a_node          (a_node),
+    .a_done          (a_done),
+    .a_rule          (a_rule),
+    .a_error         (a_error),
+    .a_bank          (a_bank),
+    .a_read_command  (a_read_command),
+    .a_write_command (a_write_command)
   );
+
+  logic a_lookup;
+
+  assign a_lookup = a_valid & ~a_done;
 
   // ==========================================================================
   // Node memory: two address banks by two width halves
@@ -180,12 +186,13 @@ module acl_part
   logic [KEY_WIDTH-1:0]   rd_key;
   logic [TAG_WIDTH-1:0]   rd_tag;
   logic [EPOCH_WIDTH-1:0] rd_epoch;
-  logic [NODE_WIDTH-1:0]  rd_node;
   logic                   rd_done;
   logic [RULE_WIDTH-1:0]  rd_rule;
   logic                   rd_error;
   logic                   rd_read_command;
   logic [NODE_WORD-1:0]   rd_word;
+  logic [13:0]            rd_syndrome;
+  logic [1:0]             rd_parity;
 
   acl_part_read u_read (
     .clk             (gated_clk),
@@ -196,7 +203,6 @@ module acl_part
     .a_key           (a_key),
     .a_tag           (a_tag),
     .a_epoch         (a_epoch),
-    .a_node          (a_node),
     .a_done          (a_done),
     .a_rule          (a_rule),
     .a_error         (a_error),
@@ -206,17 +212,22 @@ module acl_part
     .rd_key          (rd_key),
     .rd_tag          (rd_tag),
     .rd_epoch        (rd_epoch),
-    .rd_node         (rd_node),
     .rd_done         (rd_done),
     .rd_rule         (rd_rule),
     .rd_error        (rd_error),
     .rd_read_command (rd_read_command),
-    .rd_word         (rd_word)
+    .rd_word         (rd_word),
+    .rd_syndrome     (rd_syndrome),
+    .rd_parity       (rd_parity)
   );
 
   // ==========================================================================
-  // EC: correct and check
+  // EC: correct, check and compare
   // ==========================================================================
+  logic [NODE_DATA-1:0]     rd_data;
+
+  assign rd_data = {rd_word[HALF_WORD +: HALF_DATA], rd_word[0 +: HALF_DATA]};
+
   logic                     node_free;
   logic                     lookup_corrected;
 
@@ -227,70 +238,87 @@ module acl_part
   logic                     ec_done;
   logic [RULE_WIDTH-1:0]    ec_rule;
   logic                     ec_error;
+  logic                     ec_fail;
+  logic                     ec_leaf;
+  logic [RULE_WIDTH-1:0]    ec_node_rule;
   logic [NODE_WIDTH-1:0]    ec_child_base;
-  logic [16*NUM_BOUNDS-1:0] ec_bounds;
-  logic [NUM_BOUNDS-1:0]    ec_dimension_a;
+  logic [NUM_BOUNDS-1:0]    ec_high_less_a;
+  logic [NUM_BOUNDS-1:0]    ec_high_equal_a;
+  logic [NUM_BOUNDS-1:0]    ec_low_less_equal_a;
+  logic [NUM_BOUNDS-1:0]    ec_high_less_b;
+  logic [NUM_BOUNDS-1:0]    ec_high_equal_b;
+  logic [NUM_BOUNDS-1:0]    ec_low_less_equal_b;
   logic [2:0]               ec_shift;
-  logic [15:0]              ec_value_a;
-  logic [15:0]              ec_value_b;
 
   acl_part_correct u_correct (
-    .clk              (gated_clk),
-    .reset            (reset),
-    .rd_valid         (rd_valid),
-    .rd_key           (rd_key),
-    .rd_tag           (rd_tag),
-    .rd_epoch         (rd_epoch),
-    .rd_done          (rd_done),
-    .rd_rule          (rd_rule),
-    .rd_error         (rd_error),
-    .rd_word          (rd_word),
-    .node_free        (node_free),
-    .lookup_corrected (lookup_corrected),
-    .ec_valid         (ec_valid),
-    .ec_key           (ec_key),
-    .ec_tag           (ec_tag),
-    .ec_epoch         (ec_epoch),
-    .ec_done          (ec_done),
-    .ec_rule          (ec_rule),
-    .ec_error         (ec_error),
-    .ec_child_base    (ec_child_base),
-    .ec_bounds        (ec_bounds),
-    .ec_dimension_a   (ec_dimension_a),
-    .ec_shift         (ec_shift),
-    .ec_value_a       (ec_value_a),
-    .ec_value_b       (ec_value_b)
+    .clk                 (gated_clk),
+    .reset               (reset),
+    .rd_valid            (rd_valid),
+    .rd_key              (rd_key),
+    .rd_tag              (rd_tag),
+    .rd_epoch            (rd_epoch),
+    .rd_done             (rd_done),
+    .rd_rule             (rd_rule),
+    .rd_error            (rd_error),
+    .rd_data             (rd_data),
+    .rd_syndrome         (rd_syndrome),
+    .rd_parity           (rd_parity),
+    .node_free           (node_free),
+    .lookup_corrected    (lookup_corrected),
+    .ec_valid            (ec_valid),
+    .ec_key              (ec_key),
+    .ec_tag              (ec_tag),
+    .ec_epoch            (ec_epoch),
+    .ec_done             (ec_done),
+    .ec_rule             (ec_rule),
+    .ec_error            (ec_error),
+    .ec_fail             (ec_fail),
+    .ec_leaf             (ec_leaf),
+    .ec_node_rule        (ec_node_rule),
+    .ec_child_base       (ec_child_base),
+    .ec_high_less_a      (ec_high_less_a),
+    .ec_high_equal_a     (ec_high_equal_a),
+    .ec_low_less_equal_a (ec_low_less_equal_a),
+    .ec_high_less_b      (ec_high_less_b),
+    .ec_high_equal_b     (ec_high_equal_b),
+    .ec_low_less_equal_b (ec_low_less_equal_b),
+    .ec_shift            (ec_shift)
   );
 
   // ==========================================================================
-  // CN: compare and east registers
+  // CN: range counts, child address and east registers
   // ==========================================================================
   acl_part_compare u_compare (
-    .clk            (gated_clk),
-    .reset          (reset),
-    .rd_valid       (rd_valid),
-    .ec_valid       (ec_valid),
-    .ec_key         (ec_key),
-    .ec_tag         (ec_tag),
-    .ec_epoch       (ec_epoch),
-    .ec_done        (ec_done),
-    .ec_rule        (ec_rule),
-    .ec_error       (ec_error),
-    .ec_child_base  (ec_child_base),
-    .ec_bounds      (ec_bounds),
-    .ec_dimension_a (ec_dimension_a),
-    .ec_shift       (ec_shift),
-    .ec_value_a     (ec_value_a),
-    .ec_value_b     (ec_value_b),
-    .out_valid      (out_valid),
-    .out_key        (out_key),
-    .out_tag        (out_tag),
-    .out_epoch      (out_epoch),
-    .out_node       (out_node),
-    .out_done       (out_done),
-    .out_rule       (out_rule),
-    .out_error      (out_error),
-    .out_wake       (out_wake)
+    .clk                 (gated_clk),
+    .reset               (reset),
+    .rd_valid            (rd_valid),
+    .ec_valid            (ec_valid),
+    .ec_key              (ec_key),
+    .ec_tag              (ec_tag),
+    .ec_epoch            (ec_epoch),
+    .ec_done             (ec_done),
+    .ec_rule             (ec_rule),
+    .ec_error            (ec_error),
+    .ec_fail             (ec_fail),
+    .ec_leaf             (ec_leaf),
+    .ec_node_rule        (ec_node_rule),
+    .ec_child_base       (ec_child_base),
+    .ec_high_less_a      (ec_high_less_a),
+    .ec_high_equal_a     (ec_high_equal_a),
+    .ec_low_less_equal_a (ec_low_less_equal_a),
+    .ec_high_less_b      (ec_high_less_b),
+    .ec_high_equal_b     (ec_high_equal_b),
+    .ec_low_less_equal_b (ec_low_less_equal_b),
+    .ec_shift            (ec_shift),
+    .out_valid           (out_valid),
+    .out_key             (out_key),
+    .out_tag             (out_tag),
+    .out_epoch           (out_epoch),
+    .out_node            (out_node),
+    .out_done            (out_done),
+    .out_rule            (out_rule),
+    .out_error           (out_error),
+    .out_wake            (out_wake)
   );
 
   // ==========================================================================
@@ -324,6 +352,7 @@ module acl_part
     .retire           (retire),
     .fold             (fold),
     .access_issue     (access_issue),
+    .a_write_command  (a_write_command),
     .rd_read_command  (rd_read_command),
     .rd_word          (rd_word),
     .alloc_answer     (alloc_answer),
@@ -351,15 +380,16 @@ module acl_part
     .alloc_base   (alloc_base),
     .alloc_fail   (alloc_fail),
     .busy         (alloc_busy),
-    .check_node   (rd_node),
-    .check_free   (node_free)
+    .check_load   (a_lookup),
+    .check_node   (a_node),
+    .node_free    (node_free)
   );
 
   // ==========================================================================
   // Root gate enable terms
   // ==========================================================================
   assign activity = in_wake | in_valid | sp_wake | sp_cmd_valid
-                  | a_valid | a_read_command | rd_valid | rd_read_command
+                  | a_valid | a_read_command | a_write_command | rd_valid | rd_read_command
                   | ec_valid | out_valid | out_wake
                   | spine_busy | alloc_busy;
 

@@ -20,9 +20,10 @@ module acl_part_alloc
   output logic                  alloc_fail,
   output logic                  busy,
 
-  // Free check of a read node
+  // Free check of the node read in stage A, registered with the read word
+  input  logic                  check_load,
   input  logic [NODE_WIDTH-1:0] check_node,
-  output logic                  check_free
+  output logic                  node_free
 );
 
   localparam int NODES  = 1 << NODE_WIDTH;
@@ -145,11 +146,15 @@ module acl_part_alloc
   assign block_size  = result_valid ? search_size : command_size;
   assign block       = block_mask(block_base, block_size);
 
+  logic [NODES-1:0] free_next;
+
+  assign free_next = (free | ({NODES{fold}} & retired)) & ~({NODES{alloc_clear}} & block);
+
   always_ff @(posedge clk) begin
     if (reset)
       free <= '1;
     else if (fold | alloc_clear)
-      free <= (free | ({NODES{fold}} & retired)) & ~({NODES{alloc_clear}} & block);
+      free <= free_next;
   end
 
   always_ff @(posedge clk) begin
@@ -160,6 +165,16 @@ module acl_part_alloc
   end
 
   // Free check
-  assign check_free = free[check_node];
+  // The bit equals free_next at the node, so the check in EC sees exactly the
+  // bitmap of its own cycle, including an update at the edge between. It is
+  // formed from the node's own bits to keep the block decoder off the path.
+  logic check_in_block;
+
+  assign check_in_block = ((check_node ^ block_base) >> block_size) == '0;
+
+  always_ff @(posedge clk) begin
+    if (check_load)
+      node_free <= (free[check_node] | (fold & retired[check_node])) & ~(alloc_clear & check_in_block);
+  end
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// acl_part_compare.sv : boundary compare, child address, east registers
+// acl_part_compare.sv : range counts, child address, east registers
 // ============================================================================
 module acl_part_compare
   import acl_pkg::*;
@@ -16,12 +16,17 @@ module acl_part_compare
   input  logic                     ec_done,
   input  logic [RULE_WIDTH-1:0]    ec_rule,
   input  logic                     ec_error,
+  input  logic                     ec_fail,
+  input  logic                     ec_leaf,
+  input  logic [RULE_WIDTH-1:0]    ec_node_rule,
   input  logic [NODE_WIDTH-1:0]    ec_child_base,
-  input  logic [16*NUM_BOUNDS-1:0] ec_bounds,
-  input  logic [NUM_BOUNDS-1:0]    ec_dimension_a,
+  input  logic [NUM_BOUNDS-1:0]    ec_high_less_a,
+  input  logic [NUM_BOUNDS-1:0]    ec_high_equal_a,
+  input  logic [NUM_BOUNDS-1:0]    ec_low_less_equal_a,
+  input  logic [NUM_BOUNDS-1:0]    ec_high_less_b,
+  input  logic [NUM_BOUNDS-1:0]    ec_high_equal_b,
+  input  logic [NUM_BOUNDS-1:0]    ec_low_less_equal_b,
   input  logic [2:0]               ec_shift,
-  input  logic [15:0]              ec_value_a,
-  input  logic [15:0]              ec_value_b,
 
   // East bundle
   output logic                     out_valid,
@@ -46,31 +51,30 @@ module acl_part_compare
     count_ones = 4'(pair[0]) + 4'(pair[1]);
   endfunction
 
-  // Boundary compares
-  logic [MAX_BOUNDS-1:0] hit_a;
-  logic [MAX_BOUNDS-1:0] hit_b;
+  // Boundary hits
+  logic [NUM_BOUNDS-1:0] hit_a;
+  logic [NUM_BOUNDS-1:0] hit_b;
 
-  always_comb begin
-    hit_a = '0;
-    hit_b = '0;
-    for (int index = 0; index < NUM_BOUNDS; index++) begin
-      logic [15:0] operand;
-      logic        hit;
-      operand      = ec_dimension_a[index] ? ec_value_a : ec_value_b;
-      hit          = ec_bounds[16*index +: 16] <= operand;
-      hit_a[index] = hit & ec_dimension_a[index];
-      hit_b[index] = hit & ~ec_dimension_a[index];
-    end
-  end
+  assign hit_a = ec_high_less_a | (ec_high_equal_a & ec_low_less_equal_a);
+  assign hit_b = ec_high_less_b | (ec_high_equal_b & ec_low_less_equal_b);
 
   // Child address
   logic [3:0]            count_a;
   logic [3:0]            count_b;
   logic [NODE_WIDTH-1:0] child;
 
-  assign count_a = count_ones(hit_a);
-  assign count_b = count_ones(hit_b);
+  assign count_a = count_ones(MAX_BOUNDS'(hit_a));
+  assign count_b = count_ones(MAX_BOUNDS'(hit_b));
   assign child   = ec_child_base | (NODE_WIDTH'(count_a) << ec_shift) | NODE_WIDTH'(count_b);
+
+  // Leaf and error merge
+  logic                  done;
+  logic                  error;
+  logic [RULE_WIDTH-1:0] rule;
+
+  assign done  = ec_done | ec_fail | ec_leaf;
+  assign error = ec_error | ec_fail;
+  assign rule  = ec_fail ? '0 : (ec_leaf ? ec_node_rule : ec_rule);
 
   // East valid and wake
   always_ff @(posedge clk) begin
@@ -89,10 +93,10 @@ module acl_part_compare
       out_key   <= ec_key;
       out_tag   <= ec_tag;
       out_epoch <= ec_epoch;
-      out_node  <= ec_done ? '0 : child;
-      out_done  <= ec_done;
-      out_rule  <= ec_rule;
-      out_error <= ec_error;
+      out_node  <= done ? '0 : child;
+      out_done  <= done;
+      out_rule  <= rule;
+      out_error <= error;
     end
   end
 

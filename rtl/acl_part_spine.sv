@@ -28,6 +28,7 @@ module acl_part_spine
   input  logic                  access_issue,
 
   // Answer sources
+  input  logic                  a_write_command,
   input  logic                  rd_read_command,
   input  logic [NODE_WORD-1:0]  rd_word,
   input  logic                  alloc_answer,
@@ -101,7 +102,8 @@ module acl_part_spine
   logic                 answer;
   logic [NODE_WORD-1:0] answer_data;
 
-  assign write_answer      = access_issue & hold_write;
+  // The write answer comes from stage A, to keep in_valid off the answer register enables.
+  assign write_answer      = a_write_command;
   assign read_answer       = rd_read_command & ~reset;
   assign allocation_answer = alloc_answer & ~reset;
   assign answer            = write_answer | read_answer | allocation_answer | retire;

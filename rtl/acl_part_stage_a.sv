@@ -40,7 +40,8 @@ module acl_part_stage_a
   output logic [RULE_WIDTH-1:0]  a_rule,
   output logic                   a_error,
   output logic                   a_bank,
-  output logic                   a_read_command
+  output logic                   a_read_command,
+  output logic                   a_write_command
 );
 
   logic key_read;
@@ -62,11 +63,13 @@ module acl_part_stage_a
   // Stage valids
   always_ff @(posedge clk) begin
     if (reset) begin
-      a_valid        <= 1'b0;
-      a_read_command <= 1'b0;
+      a_valid         <= 1'b0;
+      a_read_command  <= 1'b0;
+      a_write_command <= 1'b0;
     end else begin
-      a_valid        <= in_valid;
-      a_read_command <= access_issue & ~hold_write;
+      a_valid         <= in_valid;
+      a_read_command  <= access_issue & ~hold_write;
+      a_write_command <= access_issue & hold_write;
     end
   end
 

@@ -1,8 +1,10 @@
 // ============================================================================
-// acl_secded_dec.sv : extended Hamming decoder and corrector, 128 bits
+// acl_secded_dec.sv : extended Hamming correction of a 128-bit word
 // ============================================================================
 module acl_secded_dec (
-  input  logic [127:0] word,
+  input  logic [119:0] raw_data,
+  input  logic [6:0]   syndrome,
+  input  logic         parity,
   output logic [119:0] data,
   output logic         corrected,
   output logic         uncorrectable
@@ -22,27 +24,12 @@ module acl_secded_dec (
     end
   endfunction
 
-  function automatic logic [119:0] cover_mask(int check);
-    cover_mask = '0;
-    for (int index = 0; index < 120; index++)
-      cover_mask[index] = ((data_position(index) >> check) & 1) != 0;
-  endfunction
-
-  // Syndrome and overall parity
-  logic [6:0] syndrome;
-  logic       parity;
-
-  for (genvar check = 0; check < 7; check++) begin : g_syndrome
-    localparam logic [119:0] COVER = cover_mask(check);
-    assign syndrome[check] = word[120 + check] ^ (^(word[119:0] & COVER));
-  end
-
-  assign parity = ^word;
-
   // Single-bit correction
+  // The flip is not qualified by the parity, to keep it off the data path. It
+  // only differs when the word is uncorrectable, and then the data is unused.
   for (genvar index = 0; index < 120; index++) begin : g_correct
     localparam logic [6:0] POSITION = 7'(data_position(index));
-    assign data[index] = word[index] ^ (parity & (syndrome == POSITION));
+    assign data[index] = raw_data[index] ^ (syndrome == POSITION);
   end
 
   assign corrected     = parity;

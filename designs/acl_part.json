@@ -8,6 +8,7 @@
     "rtl/acl_secded_dec.sv",
     "rtl/acl_part_root_gate.sv",
     "rtl/acl_part_stage_a.sv",
+    "rtl/acl_part_syndrome.sv",
     "rtl/acl_part_read.sv",
     "rtl/acl_part_correct.sv",
     "rtl/acl_part_compare.sv",

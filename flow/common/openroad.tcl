@@ -59,6 +59,16 @@ proc read_constraints {sdc} {
   }
 }
 
+# The flow times scan_en as a signal with the whole cycle, where sign-off
+# holds it by case analysis in each mode. Held constant, its net of some
+# 3,500 SE pins gets no port buffer and no repair, and shift paths get no
+# hold repair later.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}$::outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$::outside -min 0 [get_ports scan_en]
+}
+
 # Every endpoint timed and every clock defined. Pins matching a pattern in
 # skip are left out, for scan inputs before the chains are stitched.
 proc check_constraints {report {skip {}}} {

@@ -7,6 +7,7 @@ source flow/common/openroad.tcl
 read_db $build_dir/2_floorplan.odb
 apply_flow_settings
 read_constraints $sdc_file
+free_scan_enable
 # Chains are stitched after this step, so scan inputs are still open
 check_constraints $build_dir/reports/3_1_constraints.rpt {*/SI}
 

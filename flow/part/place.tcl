@@ -7,6 +7,7 @@ source flow/common/openroad.tcl
 read_db $build_dir/3_2_scan_stitch.odb
 apply_flow_settings
 read_constraints $sdc_file
+free_scan_enable
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -14,7 +15,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement
 estimate_parasitics -placement
@@ -23,6 +24,11 @@ estimate_parasitics -placement
 # Setup repair at the slow corner
 # ----------------------------------------------------------------------------
 repair_timing -setup -repair_tns 100
+
+# Sizing for setup leaves a few slews over the limit on the wide scan
+# enable tree
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement
 optimize_mirroring
@@ -59,6 +65,8 @@ set summary [open $report_dir/3_place_summary.txt w]
 puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns_ps  %.1f" [sta::worst_slack -min]]
+puts $summary [format "max_slew_violations %d" [sta::max_slew_violation_count]]
+puts $summary [format "max_cap_violations  %d" [sta::max_capacitance_violation_count]]
 puts $summary [format "cells        %d" $cell_count]
 puts $summary [format "lvt %d rvt %d slvt %d (slvt %.1f%%)" \
   [dict get $counts L] [dict get $counts R] [dict get $counts SL] $slvt_share]

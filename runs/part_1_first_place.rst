@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run part_1: first placement of acl_part
-=====================================
+=======================================
 
 The first pass of the partition flow ran synthesis, floorplan, scan swap,
 power grid, timing-driven global placement, chain stitching and repair at

@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run part_3: the scan enable net left unbuilt
-===========================================
+============================================
 
 Run part_3 was the first full pass of ``make ci-part`` from synthesis, and
 took 4 minutes on 8 threads. Setup closed at +3.8 ps, but the electrical

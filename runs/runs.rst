@@ -10,19 +10,19 @@ count. Area is the placed cell and memory area, and the commit is the flow's.
 
 The runs are listed below.
 
-=====  ========  ===============  =======  =======  =======  ========  =====  ==========  =============
-Run    Level     Stage reached    WNS ps   TNS ps   Hold ps  Overflow  DRC    Area um2    Commit
-=====  ========  ===============  =======  =======  =======  ========  =====  ==========  =============
-1      acl_part  placed, repaired +2.2     0        +10.9    not kept  -      8,598       b64b287
-2      acl_part  placed, repaired +1.4     0        +11.3    0.099     -      8,546       d9da8d3
-3      acl_part  placed, repaired +3.8     0        +10.5    0.099     -      8,546       d9da8d3
-4      acl_part  placed, repaired +0.6     0        +10.0    0.100     -      8,614       fc8e807 (1)
-5      acl_part  placed, repaired +0.6     0        +10.0    0.100     -      8,615       fc8e807
-=====  ========  ===============  =======  =======  =======  ========  =====  ==========  =============
+===  ========  ================  ======  ======  =======  ========  ===  ========  ===========
+Run  Level     Stage reached     WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2  Commit
+===  ========  ================  ======  ======  =======  ========  ===  ========  ===========
+1    acl_part  placed, repaired  +2.2    0       +10.9    not kept  -    8,598     b64b287
+2    acl_part  placed, repaired  +1.4    0       +11.3    0.099     -    8,546     d9da8d3
+3    acl_part  placed, repaired  +3.8    0       +10.5    0.099     -    8,546     d9da8d3
+4    acl_part  placed, repaired  +0.6    0       +10.0    0.100     -    8,614     fc8e807 (1)
+5    acl_part  placed, repaired  +0.6    0       +10.0    0.100     -    8,615     fc8e807
+===  ========  ================  ======  ======  =======  ========  ===  ========  ===========
 
 (1) Without the second ``repair_design``.
 
-Run records: part_1_first_place.rst (runs 1 and 2) and
+Run records: part_1_first_place.rst (run 1) and
 part_3_scan_enable.rst (runs 3 to 5). The picture part_place.png shows run
 5 and is written by ``make part-picture`` (flow/part/layout_image.py):
 memories grey, flops blue, clock gates red, buffers and inverters orange,
@@ -35,17 +35,17 @@ Each check that stops ``make ci-part`` was seen to fail once on a planted
 fault, in a scratch copy of the repository with the build of run 3. The
 faults and the messages are listed below.
 
-=============================================  ======================================================
-Planted fault                                  Stop (exit status 2 from make)
-=============================================  ======================================================
-East output delays removed from the SDC        FLW-0003, check_setup found 369 problems
-``set_false_path -from [get_ports no_such``    FLW-0002, 2 warnings (STA-0366, STA-0471)
-Memories overlapping (negative back gap)       MPL-0041 from place_macro
-Memories shifted above the core                MPL-0034 from place_macro
-Memories 0.054 um off the 2.16 um grid         FLW-0014, macro off the placement grid
-VSS global connection only for the memories    FLW-0040, 21,748 supply pins unconnected
-Memory grid left out of the power grid         PSM-0069, check connectivity failed on VDD
-=============================================  ======================================================
+=================================================  ==========================================
+Planted fault                                      Stop (exit status 2 from make)
+=================================================  ==========================================
+East output delays removed from the SDC            FLW-0003, check_setup found 369 problems
+``set_false_path -from [get_ports no_such_port]``  FLW-0002, 2 warnings (STA-0366, STA-0471)
+Memories overlapping (negative back gap)           MPL-0041 from place_macro
+Memories shifted above the core                    MPL-0034 from place_macro
+Memories 0.054 um off the 2.16 um grid             FLW-0014, macro off the placement grid
+VSS global connection only for the memories        FLW-0040, 21,748 supply pins unconnected
+Memory grid left out of the power grid             PSM-0069, check connectivity failed on VDD
+=================================================  ==========================================
 
 The overlap and outside-core checks of the floorplan script itself
 (FLW-0013, FLW-0015) were not reached, because place_macro stops first.

@@ -114,7 +114,7 @@ if {$step eq "stitch"} {
     lappend chains [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] { lindex $item 0 }]
   }
 
-  # Ties and buffers on the RTL's scan outputs go
+  # Driver tree of a scan output that the RTL tied low
   proc remove_driver_tree {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

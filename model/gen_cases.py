@@ -40,11 +40,15 @@ OP_RRST = 0x0C
 OP_WAITRST = 0x0D
 OP_IDLE = 0x0E
 OP_NOTE = 0x0F
+OP_ACKRST = 0x10
 
 FLAG_PHASE = 0x01
 FLAG_ABANDON = 0x02
 FLAG_AT_RAISE = 0x04
 FLAG_SHOW = 0x08
+FLAG_SCAN = 0x10
+FLAG_STRICT = 0x20
+FLAG_AT_SLOT = 0x40
 
 UNKNOWN_RESULT = 0xFFFFFFFF
 CRST_MIN = 16
@@ -174,8 +178,8 @@ class Program:
             self.engine.fold()
             self.update(index, full=True)
 
-    def config(self):
-        self.emit(OP_CONFIG, 0, 0, 0, 0, self.watchdog_us)
+    def config(self, flags=0):
+        self.emit(OP_CONFIG, flags, 0, 0, 0, self.watchdog_us)
 
     # Keys
     def keys_batch(self, start, count):
@@ -212,12 +216,16 @@ class Program:
         self.emit(OP_NOTE, 0, 0, self.notes)
 
     # Resets
-    def core_reset(self, length, delay=None):
+    def core_reset(self, length, delay=None, scan=False, at_slot=False):
         """rst_n low for length cycles, now or delay cycles after the next
-        request is raised. The model applies the reset here."""
+        request is raised (or the next node operation takes its key slot),
+        with scan_mode high if scan. The model applies the reset here."""
         flags = FLAG_PHASE
         if delay is not None:
-            flags |= FLAG_AT_RAISE
+            flags |= FLAG_AT_SLOT if at_slot else FLAG_AT_RAISE
+        if scan:
+            assert self.stream is None and delay is None
+            flags |= FLAG_SCAN
         index = self.emit(OP_CRST, flags, 0, length, 0, delay or 0)
         self.engine.core_reset()
         self.wdata_known = [True] * 8
@@ -234,6 +242,10 @@ class Program:
 
     def wait_reset(self):
         self.emit(OP_WAITRST)
+
+    def ack_reset(self, scan, addr=m.REG_ID):
+        """A read held past reg_ack, then reg_rst_n at its minimum length."""
+        self.emit(OP_ACKRST, FLAG_SCAN if scan else 0, addr)
 
     # Node operations
     def load_wdata(self, d):
@@ -857,6 +869,22 @@ def run_core_reset(nb, seed):
     prog.stream_off()
     prog.keys_batch(0, 64)
     prog.corr()
+
+    # A node WRITE that waits in its level for the key slot under full
+    # traffic, when a core reset and a port reset that drops its request
+    # arrive: the core reset removes it, so the node keeps its content
+    for level in range(1, m.NUM_LEVELS):
+        node = sorted(n for n in tree.nodes if n[0] == level)[0]
+        prog.stream_on(0, 64)
+        prog.wait(40)
+        prog.load_wdata(tree.nodes[node] ^ rng.getrandbits(16) << 28)
+        prog.core_reset(48, delay=2 * level - 1, at_slot=True)
+        prog.reg_reset(RRST_MIN, delay=4)
+        prog.emit(OP_WR, FLAG_ABANDON, m.REG_COMMAND,
+                  m.command_word(m.OP_WRITE, *node))
+        prog.wait_reset()
+        prog.stream_off()
+        prog.read_node(*node)
     return prog
 
 
@@ -967,6 +995,23 @@ def run_min_reset(nb, seed):
     prog.settle()
     prog.wait(60)
     prog.stream_off()
+    prog.keys_batch(0, 32)
+
+    # Port reset under a held acknowledge, through the synchronizer and
+    # then directly in scan mode
+    prog.ack_reset(False)
+    prog.rd(m.REG_STATUS)
+    prog.ack_reset(True, m.REG_STATUS)
+    prog.rd(m.REG_STATUS)
+
+    # Core reset in scan mode acts at the next edge
+    prog.core_reset(CRST_MIN, scan=True)
+    prog.wait_reset()
+    prog.rd(m.REG_STATUS, 0)
+    prog.keys_batch(0, 4)
+    tree.allocate()
+    prog.commit(tree.root)
+    prog.settle()
     prog.keys_batch(0, 32)
     return prog
 
@@ -1188,7 +1233,7 @@ def run_fold_alloc(nb, seed):
     answer is the same on either side of the fold.
     """
     rng = random.Random(seed)
-    prog = Program("fold_alloc", nb, key_table(rng, 32), 60)
+    prog = Program("fold_alloc", nb, key_table(rng, 32), 400)
     prog.config()
     tree = setup_tree(prog, rng, narrow_specs(rng, nb))
     level = 6
@@ -1218,6 +1263,221 @@ def run_fold_alloc(nb, seed):
     prog.stream_on(0, 32)
     prog.wait(100)
     prog.stream_off()
+
+    # Every level from all free, after a core reset, with commits to roots
+    # that use every address bit
+    prog.core_reset(CRST_MIN)
+    prog.wait_reset()
+    alloc_sweep(prog, rng)
+    prog.commit(tree.root)
+    prog.settle()
+    prog.keys_batch(0, 32)
+    return prog
+
+
+def run_result_hold(nb, seed):
+    """Result fields across a core reset in mid-traffic, checked in every
+    cycle."""
+    rng = random.Random(seed)
+    prog = Program("result_hold", nb, key_table(rng, 32), 20)
+    prog.config(FLAG_STRICT)
+    setup_tree(prog, rng, narrow_specs(rng, nb))
+    prog.stream_on(0, 32)
+    prog.wait(120)
+    prog.core_reset(CRST_MIN)
+    prog.wait_reset()
+    prog.wait(60)
+    prog.stream_off()
+    return prog
+
+
+def alloc_sweep(prog, rng):
+    """ALLOC answers over whole levels, and blocks that are half used. The
+    levels start all free and end full."""
+    roots = [0x1A5, 0x0FF, 0x100, 0x05A, 0x1FF, 0x080, 0x002, 0x120, 0x033]
+    commits = 0
+
+    def fold():
+        nonlocal commits
+        prog.commit(roots[commits % len(roots)])
+        commits += 1
+        prog.settle()
+        prog.rd(m.REG_STATUS)
+
+    # Level 0 answers every position of the level, one node at a time
+    for node in range(m.LEVEL_NODES):
+        assert prog.alloc(0, 0) == node
+    assert prog.alloc(0, 0) is None
+
+    # Full levels, then for each block size from 128 down to 8 nodes one
+    # half of every block is freed. An ALLOC of that size must fail, and the
+    # freed halves are allocated again in ascending order.
+    for level in range(m.NUM_LEVELS):
+        if level:
+            for block in range(4):
+                assert prog.alloc(level, 7) == 128 * block
+        assert prog.alloc(level, 0) is None
+        for upper in (level % 2 == 0, level % 2 == 1):
+            for size in range(7, 2, -1):
+                half = 1 << (size - 1)
+                freed = [base + (half if upper else 0)
+                         for base in range(0, m.LEVEL_NODES, 1 << size)]
+                for addr in freed:
+                    prog.retire(level, addr + rng.randrange(half), size - 1)
+                fold()
+                assert prog.alloc(level, size) is None
+                for addr in freed:
+                    assert prog.alloc(level, size - 1) == addr
+            assert prog.alloc(level, 0) is None
+
+
+def run_fields(nb, seed):
+    """Key field select at every level, with corrected index bits, and keys
+    at every boundary value."""
+    rng = random.Random(seed)
+    per_slot = 6
+    slots = nb + 1
+    route = 18
+    keys = []
+
+    def route_key(slot):
+        top = (slot + 1) * 0x1000 - 1 if slot < nb else 0xFFFE
+        fields = [rng.randrange(0xFFFF) for _ in range(m.NUM_FIELDS)]
+        fields[route] = rng.randint(slot * 0x1000, top)
+        return fields
+
+    for slot in range(slots):
+        for _ in range(per_slot):
+            keys.append(m.make_key(route_key(slot)))
+    probe_keys = len(keys)
+
+    # Bound probes: all boundaries in B at slot 0 and all in A at slot 1,
+    # each met by keys at the bound and just below it
+    bound_values = sorted(rng.sample(range(0x0010, 0xFFF0, 8), nb))
+    bound_values = [value | rng.randrange(8) for value in bound_values]
+    bound_fields = (13, 5)
+    for slot, field in enumerate(bound_fields):
+        for value in bound_values:
+            for below in range(3):
+                fields = route_key(slot)
+                fields[field] = value - below
+                keys.append(m.make_key(fields))
+    prog = Program("fields", nb, keys, 400)
+    prog.config()
+
+    # Probe nodes use both dimensions: one bound in A, three in B
+    filler = [rng.getrandbits(16) for _ in range(m.MAX_BOUNDS - nb)]
+    probe_bounds = [0x8000, 0x4000, 0x8000, 0xC000] + [0xFFFF] * (nb - 4) + filler
+    select_bounds = [0x1000 * (i + 1) for i in range(nb)] + filler
+    pass_bounds = [0xFFFF] * m.MAX_BOUNDS
+    _, probe_wb = m.block_bits(1, nb)
+    _, select_wb = m.block_bits(0, nb)
+
+    def leaf_block(level):
+        base = prog.alloc(level, 1 + probe_wb)
+        for a in range(2):
+            for b in range(4):
+                prog.write_node(level, base | a << probe_wb | b, m.pack_node(
+                    leaf=1, rule=level << 12 | a << 8 | b << 4 | rng.getrandbits(4),
+                    bounds=pass_bounds))
+        return base
+
+    def write_probe(level, addr, probe, child):
+        field_a, field_b, side, bit = probe
+        d = m.pack_node(leaf=0, field_a=field_a, field_b=field_b, split=1,
+                        child_base=child, bounds=probe_bounds)
+        flip = 0
+        if side is not None:
+            # One index bit stored flipped under the check bits of the good
+            # node, so the read corrects it
+            wrong = 1 << (m.FIELDS["field_" + side][0] + bit)
+            d ^= wrong
+            flip = m.encode_half(wrong) >> 120
+        if prog.engine.ecc_flip != flip:
+            prog.set_flip(flip)
+        prog.write_node(level, addr, d)
+
+    def probe_list(full):
+        probes = [(i, (i + 7) % 20, None, None) for i in range(20)]
+        for side in ("a", "b"):
+            for bit in range(5):
+                chosen = range(20) if full else rng.sample(range(20), 2)
+                for field in chosen:
+                    other = (field + 3 + bit) % 20
+                    if side == "a":
+                        probes.append((field, other, side, bit))
+                    else:
+                        probes.append((other, field, side, bit))
+        return probes
+
+    def bound_probes(level, addrs, child):
+        bounds = bound_values + filler
+        prog.write_node(level, addrs[0], m.pack_node(
+            leaf=0, field_a=2, field_b=bound_fields[0], split=0,
+            child_base=child, bounds=bounds))
+        prog.write_node(level, addrs[1], m.pack_node(
+            leaf=0, field_a=bound_fields[1], field_b=2, split=nb,
+            child_base=child, bounds=bounds))
+
+    def count_block(level):
+        base = prog.alloc(level, select_wb)
+        for index in range(nb + 1):
+            prog.write_node(level, base + index, m.pack_node(
+                leaf=1, rule=level << 12 | 0x800 | index << 4 | rng.getrandbits(4),
+                bounds=pass_bounds))
+        return base
+
+    # Levels 1 to 6 behind a chain of pass nodes and a selector on the route
+    # field; every index and corrected bit in full at level 1
+    for level in range(1, m.NUM_LEVELS - 1):
+        chain = [prog.alloc(upper, 0) for upper in range(level - 1)]
+        selector = prog.alloc(level - 1, 0)
+        block = prog.alloc(level, select_wb)
+        leaves = leaf_block(level + 1)
+        path = chain + [selector, block]
+        for upper in range(level - 1):
+            prog.write_node(upper, path[upper], m.pack_node(
+                leaf=0, field_a=0, field_b=19, split=0, child_base=path[upper + 1],
+                bounds=pass_bounds))
+        prog.write_node(level - 1, selector, m.pack_node(
+            leaf=0, field_a=0, field_b=route, split=0, child_base=block,
+            bounds=select_bounds))
+        probes = probe_list(level == 1)
+        for start in range(0, len(probes), slots):
+            for slot, probe in enumerate(probes[start:start + slots]):
+                write_probe(level, block + slot, probe, leaves)
+            if start == 0:
+                prog.set_flip(0)
+                prog.commit(path[0])
+                prog.settle()
+            prog.keys_batch(0, probe_keys)
+        prog.set_flip(0)
+        bound_probes(level, [block, block + 1], count_block(level + 1))
+        prog.keys_batch(probe_keys, len(keys) - probe_keys)
+        prog.corr()
+
+    # Level 0: every probe is a root of its own
+    leaves = leaf_block(1)
+    for index in range(20):
+        side = None if index % 2 == 0 else "ab"[index // 2 % 2]
+        probe = (index, (index + 7) % 20, side, index // 4 % 5 if side else None)
+        root = prog.alloc(0, 0)
+        write_probe(0, root, probe, leaves)
+        prog.set_flip(0)
+        prog.commit(root)
+        prog.settle()
+        prog.keys_batch(0, probe_keys)
+    prog.corr()
+
+    # Level 0 bound probes, each the root
+    roots = [prog.alloc(0, 0), prog.alloc(0, 0)]
+    bound_probes(0, roots, count_block(1))
+    for slot, root in enumerate(roots):
+        prog.commit(root)
+        prog.settle()
+        first = probe_keys + slot * nb * 3
+        prog.keys_batch(first, nb * 3)
+    prog.corr()
     return prog
 
 
@@ -1232,6 +1492,8 @@ RUNS = [
     ("review", run_review, 18),
     ("splits", run_splits, 19),
     ("fold_alloc", run_fold_alloc, 20),
+    ("fields", run_fields, 21),
+    ("result_hold", run_result_hold, 22),
 ]
 
 

@@ -24,11 +24,15 @@ module acl_tb;
   localparam logic [7:0] OP_WAITRST = 8'h0D;
   localparam logic [7:0] OP_IDLE    = 8'h0E;
   localparam logic [7:0] OP_NOTE    = 8'h0F;
+  localparam logic [7:0] OP_ACKRST  = 8'h10;
 
   localparam logic [7:0] FLAG_PHASE    = 8'h01;
   localparam logic [7:0] FLAG_ABANDON  = 8'h02;
   localparam logic [7:0] FLAG_AT_RAISE = 8'h04;
   localparam logic [7:0] FLAG_SHOW     = 8'h08;
+  localparam logic [7:0] FLAG_SCAN     = 8'h10;
+  localparam logic [7:0] FLAG_STRICT   = 8'h20;
+  localparam logic [7:0] FLAG_AT_SLOT  = 8'h40;
 
   localparam int LATENCY     = 36;
   localparam int CRST_MIN    = 16;
@@ -152,9 +156,11 @@ module acl_tb;
   // Reset control
   bit  crst_pending;
   bit  crst_at_raise;
+  bit  crst_at_slot;
   int  crst_delay;
   int  crst_len;
   bit  crst_active;
+  bit  crst_scan;
   longint crst_fall;
   longint crst_rise;
   real crst_noack_from;
@@ -195,6 +201,14 @@ module acl_tb;
   bit      cur_valid;
   int      cur_index;
 
+  // Result fields held between results
+  bit          held_seen;
+  bit          held_strict;
+  int          held_lapses;
+  logic [15:0] held_rule;
+  logic [15:0] held_tag;
+  logic        held_error;
+
   // Figures
   bit      window_on;
   longint  window_cycles;
@@ -218,7 +232,11 @@ module acl_tb;
     return product[15:0] ^ 16'h5A3C;
   endfunction
 
+  // The synchronizer delays both edges of the reset by two clk edges, and
+  // scan_mode bypasses it, so the pin acts at the next edge
   function automatic bit in_core_reset(input longint c);
+    if (crst_scan)
+      return crst_active && c >= crst_fall + 1 && c <= crst_rise;
     return crst_active && c >= crst_fall + 2 && c <= crst_rise + 1;
   endfunction
 
@@ -265,7 +283,7 @@ module acl_tb;
     // Core reset pin
     if (crst_pending && crst_at_raise && raise_count > 0)
       crst_at_raise = 1'b0;
-    if (crst_pending && !crst_at_raise) begin
+    if (crst_pending && !crst_at_raise && !crst_at_slot) begin
       if (crst_delay > 0) begin
         crst_delay--;
       end else begin
@@ -286,6 +304,8 @@ module acl_tb;
     if (crst_active && cycle == crst_rise + 2) begin
       crst_noack_to = $realtime - period_ns;
       crst_active   = 1'b0;
+      crst_scan     = 1'b0;
+      scan_mode     = 1'b0;
       if (checks_on)
         phase_lo++;
       checks_on     = 1'b1;
@@ -331,6 +351,28 @@ module acl_tb;
                          pending_q[0].index, pending_q[0].tag, pending_q[0].due - LATENCY));
       end
 
+      // Result fields hold the last result while res_valid is low, across a
+      // core reset too
+      if (res_valid === 1'b1) begin
+        held_seen  = 1'b1;
+        held_rule  = res_rule;
+        held_tag   = res_tag;
+        held_error = res_error;
+      end else if (held_seen && (res_rule !== held_rule || res_tag !== held_tag ||
+                                 res_error !== held_error)) begin
+        // Outside the strict case a change in the first cycles of a core
+        // reset is counted, not failed: the result register loads the last
+        // keys that level 7 still passes on there (a listed miss)
+        if (!held_strict && crst_active && cycle >= crst_fall + 2 && cycle <= crst_fall + 5) begin
+          held_lapses++;
+          held_rule  = res_rule;
+          held_tag   = res_tag;
+          held_error = res_error;
+        end else
+          fail($sformatf("result fields changed without res_valid (tag %04h rule %04h error %0d, held %04h %04h %0d, cycle %0d)",
+                       res_tag, res_rule, res_error, held_tag, held_rule, held_error, cycle));
+      end
+
       // key_ready: low during core reset, otherwise low only once per node op
       if (in_core_reset(cycle)) begin
         if (ready !== 1'b0)
@@ -339,6 +381,7 @@ module acl_tb;
       end else if (ready !== 1'b1) begin
         if (slot_owed > 0) begin
           slot_owed--;
+          crst_at_slot = 1'b0;
           if (window_on)
             window_slots++;
         end else if (slot_allow > 0) begin
@@ -527,6 +570,43 @@ module acl_tb;
     idle_edge_time = $realtime;
   endtask
 
+  // A read whose request stays high after reg_ack, then reg_rst_n in the
+  // next half cycle. reg_ack must hold over the first reg_clk edge, which the
+  // synchronizer absorbs, and fall at that edge in scan mode.
+  task automatic ack_reset(input bit scan, input logic [15:0] addr);
+    if ($realtime != idle_edge_time)
+      @(negedge reg_clk);
+    while (rrst_active || rrst_pending || reg_ack !== 1'b0)
+      @(negedge reg_clk);
+    reg_write    = 1'b0;
+    reg_addr     = addr;
+    reg_wdata    = 32'h0;
+    access_write = 1'b0;
+    reg_req      = 1'b1;
+    raise_count++;
+    do
+      @(negedge reg_clk);
+    while (reg_ack !== 1'b1 && !failed);
+
+    // A quarter period on, so that the reset bookkeeping of this edge is done
+    #(reg_period_ns / 4.0);
+    scan_mode   = scan;
+    reg_rst_n   = 1'b0;
+    rrst_fall   = reg_cycle;
+    rrst_rise   = reg_cycle + RRST_MIN + 1;
+    rrst_active = 1'b1;
+    @(negedge reg_clk);
+    if (scan && reg_ack !== 1'b0)
+      fail("reg_ack still high one reg_clk edge after reg_rst_n fell in scan mode");
+    if (!scan && reg_ack !== 1'b1)
+      fail("reg_ack fell one reg_clk edge after reg_rst_n fell, inside the synchronizer delay");
+    reg_req = 1'b0;
+    while (rrst_active)
+      @(negedge reg_clk);
+    scan_mode      = 1'b0;
+    idle_edge_time = $realtime;
+  endtask
+
   // ==========================================================================
   // Program interpreter
   // ==========================================================================
@@ -667,12 +747,20 @@ module acl_tb;
         end
 
         OP_CRST: begin
+          if (flags & FLAG_SCAN) begin
+            if (src_mode != 0 || pending_q.size() != 0 || (flags & FLAG_AT_RAISE))
+              fail("scan-mode core reset needs an idle key stream");
+            @(negedge clk);
+            scan_mode = 1'b1;
+            crst_scan = 1'b1;
+          end
           crst_len      = int'(data);
           crst_delay    = int'(alt);
           crst_at_raise = (flags & FLAG_AT_RAISE) != 0;
+          crst_at_slot  = (flags & FLAG_AT_SLOT) != 0;
           raise_count   = 0;
           crst_pending  = 1'b1;
-          if (!crst_at_raise) begin
+          if (!crst_at_raise && !crst_at_slot) begin
             while (crst_pending)
               @(negedge clk);
           end
@@ -714,6 +802,8 @@ module acl_tb;
 
         OP_NOTE: $display("NOTE step %0d at %0.3f ns", data, $realtime);
 
+        OP_ACKRST: ack_reset((flags & FLAG_SCAN) != 0, addr);
+
         default: fail($sformatf("unknown op %02h at %0d", op, pc - 1));
       endcase
     end
@@ -754,6 +844,8 @@ module acl_tb;
     node_op_open   = 1'b0;
     crst_pending   = 1'b0;
     crst_at_raise  = 1'b0;
+    crst_at_slot   = 1'b0;
+    crst_scan      = 1'b0;
     crst_delay     = 0;
     crst_len       = 0;
     crst_noack_from = 1.0e30;
@@ -781,6 +873,8 @@ module acl_tb;
     results_dropped = 0;
     results_kept   = 0;
     results_late   = 0;
+    held_seen      = 1'b0;
+    held_lapses    = 0;
     ack_min        = 1000000;
     ack_max        = 0;
     ack_prev       = 1'b0;
@@ -835,6 +929,7 @@ module acl_tb;
     num_phases = int'(prog_mem[0][111:96]);
     $readmemh({folder, ".exp"}, exp_mem, 0, num_keys * num_phases - 1);
     watchdog_us = int'(prog_mem[0][95:64]);
+    held_strict = (prog_mem[0][119:112] & FLAG_STRICT) != 0;
 
     deadline_ns = real'(watchdog_us) * 1000.0;
 
@@ -855,6 +950,9 @@ module acl_tb;
     $display("NOTE %0d results checked, %0d clk cycles", results_seen, cycle);
     $display("NOTE %0d results around an update, %0d of them in the later phase",
              results_open, results_late);
+    if (held_lapses > 0)
+      $display("NOTE result fields changed without res_valid %0d times in the first cycles of a core reset",
+               held_lapses);
     if (results_dropped + results_kept > 0)
       $display("NOTE core resets discarded %0d keys, %0d results left after the reset rose",
                results_dropped, results_kept);

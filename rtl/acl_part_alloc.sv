@@ -32,7 +32,7 @@ module acl_part_alloc
   logic [NODES-1:0] free;
   logic [NODES-1:0] retired;
 
-  // Lowest set flag as a one-hot vector and its index
+  // Index of the lowest set flag
   function automatic logic [4:0] lowest_index(logic [31:0] flags);
     logic [31:0] first;
     lowest_index = '0;

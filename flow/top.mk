@@ -28,8 +28,10 @@ $(VIEWS)/views.sum: FORCE
 	@$(call update_sum,$(PART_VIEW_SOURCE) rtl/acl_pkg.sv rtl/acl_part.sv constraints/acl_part.sdc \
 	  $(wildcard flow/common/*.tcl) flow/top/settings.tcl flow/top/part_views.tcl)
 
+# The floorplan reads the partition's abstract only; its timing views count
+# from placement on
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/1_synth.v $(VIEW_FILES) FORCE
-	@$(call update_sum,$(TOP_BUILD)/1_synth.v $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
+	@$(call update_sum,$(TOP_BUILD)/1_synth.v $(VIEWS)/acl_part.lef $(TOP_COMMON) \
 	  flow/top/floorplan.tcl flow/top/regions.tcl)
 
 $(TOP_BUILD)/pdn.sum: $(TOP_BUILD)/2_1_floorplan.odb FORCE
@@ -39,8 +41,12 @@ $(TOP_BUILD)/global.sum: $(TOP_BUILD)/2_floorplan.odb FORCE
 	@$(call update_sum,$(TOP_BUILD)/2_floorplan.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
 	  flow/top/global_place.tcl)
 
-$(TOP_BUILD)/place.sum: $(TOP_BUILD)/3_1_global.odb FORCE
+$(TOP_BUILD)/repair.sum: $(TOP_BUILD)/3_1_global.odb FORCE
 	@$(call update_sum,$(TOP_BUILD)/3_1_global.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
+	  flow/top/repair.tcl)
+
+$(TOP_BUILD)/place.sum: $(TOP_BUILD)/3_2_repair.odb FORCE
+	@$(call update_sum,$(TOP_BUILD)/3_2_repair.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
 	  flow/top/place.tcl)
 
 # ----------------------------------------------------------------------------
@@ -77,8 +83,11 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/pdn.sum
 $(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/global.sum
 	$(OPENROAD) flow/top/global_place.tcl 2>&1 | tee $(TOP_LOGS)/3_1_global.log
 
+$(TOP_BUILD)/3_2_repair.odb: $(TOP_BUILD)/repair.sum
+	$(OPENROAD) flow/top/repair.tcl 2>&1 | tee $(TOP_LOGS)/3_2_repair.log
+
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.sum
-	$(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/3_2_place.log
+	$(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/3_3_place.log
 
 # ----------------------------------------------------------------------------
 # Entry points

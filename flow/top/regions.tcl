@@ -2,8 +2,10 @@
 # regions.tcl : placement regions of the top's units
 # ============================================================================
 # Sourced by floorplan.tcl. Flops are found by their register names, which
-# synthesis takes from the wire that each drives. Logic between them is
-# left free and follows its flops.
+# synthesis takes from the wire that each drives. The placer keeps other
+# cells out of a region, so the logic joins the unit that most of its loads
+# belong to: a cone of gates then sits beside the register that it feeds,
+# not beside its sources in another unit.
 
 # ----------------------------------------------------------------------------
 # Region boxes
@@ -74,10 +76,16 @@ dict for {unit box} $region_boxes {
   puts [format "Region %-9s (%.2f, %.2f) to (%.2f, %.2f)" $unit $x0 $y0 $x1 $y1]
 }
 
-set counts [dict create]
+set member [dict create]
 set loose {}
+set logic {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $flop_cell} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+    continue
+  }
+  if {[$master getName] ne $flop_cell} {
+    lappend logic $inst
     continue
   }
   set unit [unit_of [$inst getName] $unit_rules]
@@ -85,12 +93,64 @@ foreach inst [$block getInsts] {
     lappend loose [$inst getName]
     continue
   }
-  [dict get $groups $unit] addInst $inst
-  dict incr counts $unit
-}
-dict for {unit count} $counts {
-  puts [format "Region %-9s %5d flops" $unit $count]
+  dict set member $inst $unit
 }
 if {[llength $loose]} {
   utl::error FLW 23 "[llength $loose] flops match no unit: [lrange $loose 0 9]"
 }
+
+# Logic by majority of its loads, over nets of small fanout, in rounds
+# back from the flops. Gates that drive only partitions or ports then follow
+# their drivers.
+set vote_fanout 32
+foreach direction {loads drivers} {
+  for {set round 0} {$round < 24} {incr round} {
+    set joined 0
+    foreach inst $logic {
+      if {[dict exists $member $inst]} {
+        continue
+      }
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > $vote_fanout} {
+          continue
+        }
+        if {$direction eq "loads" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          set facing [expr {$direction eq "loads" ? [$other isInputSignal] : [$other isOutputSignal]}]
+          if {$neighbour ne $inst && $facing && [dict exists $member $neighbour]} {
+            dict incr votes [dict get $member $neighbour]
+          }
+        }
+      }
+      if {[dict size $votes]} {
+        set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+        dict set member $inst [lindex $ranked 0]
+        incr joined
+      }
+    }
+    if {$joined == 0} {
+      break
+    }
+  }
+}
+
+set counts [dict create]
+dict for {inst unit} $member {
+  [dict get $groups $unit] addInst $inst
+  dict incr counts $unit
+}
+dict for {unit count} $counts {
+  puts [format "Region %-9s %5d cells" $unit $count]
+}
+set free 0
+foreach inst $logic {
+  if {![dict exists $member $inst]} {
+    incr free
+  }
+}
+puts "Region cells left free: $free"

@@ -96,22 +96,30 @@ if {$step eq "stitch"} {
     utl::error FLW 34 "Only $flop_total scan flops"
   }
 
-  # Vertical slices of equal count, west to east, each walked in bands of
-  # 10 um from the south edge up, alternating direction
+  # Vertical slices of equal count, west to east. Each chain runs north in
+  # the west half of its slice and back south in the east half, in bands of
+  # 10 um with alternating direction, so that both ends lie near the scan
+  # pins on the south edge.
   set band [expr {round(10.0 * $dbu)}]
   set flops [lsort -integer -index 1 $flops]
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $flop_total / $chain_count}]
     set last  [expr {($chain + 1) * $flop_total / $chain_count - 1}]
-    set ordered {}
-    foreach flop [lrange $flops $first $last] {
-      lassign $flop inst x y
-      set row [expr {$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend ordered [list $inst $row $key]
+    set slice [lrange $flops $first $last]
+    set middle [expr {[llength $slice] / 2}]
+    set order {}
+    foreach half [list [lrange $slice 0 [expr {$middle - 1}]] [lrange $slice $middle end]] direction {1 -1} {
+      set ordered {}
+      foreach flop $half {
+        lassign $flop inst x y
+        set row [expr {$direction * ($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend ordered [list $inst $row $key]
+      }
+      lappend order {*}[lmap item [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] { lindex $item 0 }]
     }
-    lappend chains [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] { lindex $item 0 }]
+    lappend chains $order
   }
 
   # Driver tree of a scan output that the RTL tied low

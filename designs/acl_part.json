@@ -60,7 +60,9 @@
       "+test=min_reset",
       "+test=review",
       "+test=splits",
-      "+test=fold_alloc"
+      "+test=fold_alloc",
+      "+test=fields",
+      "+test=result_hold"
     ]
   },
   "spec": "doc/specification.rst",

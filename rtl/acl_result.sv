@@ -33,8 +33,10 @@ module acl_result (
       res_valid <= in_valid;
   end
 
+  // Level 7 leaves reset one cycle after the top, so a key still arriving
+  // during reset must not load the held result fields
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (in_valid && rst_n) begin
       res_tag   <= in_tag;
       res_epoch <= in_epoch;
       res_error <= failed;

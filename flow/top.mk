@@ -90,15 +90,24 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.sum
 	$(OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_LOGS)/3_3_place.log
 
 # ----------------------------------------------------------------------------
+# Layout picture of the placed top
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/top_place.png: $(TOP_BUILD)/3_place.odb flow/top/picture.tcl flow/top/picture.py
+	PICTURE_DB=$< PICTURE_DUMP=$(TOP_BUILD)/top_place.txt \
+	  $(OPENROAD) flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+	python3 flow/top/picture.py $(TOP_BUILD)/top_place.txt $@
+
+# ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
-.PHONY: part-views top-synth top-floorplan top-place top-clean
+.PHONY: part-views top-synth top-floorplan top-place top-picture top-clean
 part-views: $(VIEW_FILES)
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
+top-picture: $(TOP_BUILD)/top_place.png
 
 top-clean:
 	rm -rf $(TOP_BUILD)
 
-HELP_TARGETS += part-views top-synth top-floorplan top-place top-clean
+HELP_TARGETS += part-views top-synth top-floorplan top-place top-picture top-clean

@@ -49,3 +49,29 @@ Memory grid left out of the power grid             PSM-0069, check connectivity 
 
 The overlap and outside-core checks of the floorplan script itself
 (FLW-0013, FLW-0015) were not reached, because place_macro stops first.
+
+Top runs
+========
+
+Each row is one run of the top flow (``make top-place``) that decided
+something, timed as above with the partitions' SS views. Area is the top's
+placed cell area without taps and partitions.
+
+The runs are listed below.
+
+=====  =======  ======================  ======  ======  =======  ========  ===  ========  ===========
+Run    Level    Stage reached           WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2  Commit
+=====  =======  ======================  ======  ======  =======  ========  ===  ========  ===========
+top_1  acl_top  global place, stopped   -       -       -        0.43 (2)  -    -         5a71382
+top_2  acl_top  repaired, not legal     -173.7  -270.6  -        not kept  -    -         563d6d1 (3)
+top_3  acl_top  placed, repaired        -50.3   -50.3   -        0.099     -    -         563d6d1
+top_4  acl_top  placed, repaired        +17.1   0       +9.8     0.099     -    2,137     3a366cc
+=====  =======  ======================  ======  ======  =======  ========  ===  ========  ===========
+
+(2) At iteration 1,410, where the run was stopped.
+(3) The flow of that commit without the vote by loads and with legalization
+at the default displacement.
+
+Run records: top_1_regions.rst (runs top_1 to top_3) and
+top_4_test_controls.rst (run top_4). The picture top_place.png shows run
+top_4.

@@ -75,3 +75,20 @@ at the default displacement.
 Run records: top_1_regions.rst (runs top_1 to top_3) and
 top_4_test_controls.rst (run top_4). The picture top_place.png shows run
 top_4.
+
+Top flow checks
+===============
+
+Each check that stops the top flow was seen to fail once on a planted
+fault, in a scratch copy of the repository with the build of run top_4.
+The faults and the messages are listed below.
+
+=======================================================  =========================================
+Planted fault                                            Stop
+=======================================================  =========================================
+Unit rule of the east column matching nothing            FLW-0023, 369 flops match no unit
+``res_rule`` left out of the pin placement               FLW-0022, ports left unplaced
+``set_false_path -hold -from [get_ports no_such_port]``  FLW-0002, 2 warnings, in global placement
+=======================================================  =========================================
+
+The partition-instance check of the floorplan (FLW-0020) was not tried.

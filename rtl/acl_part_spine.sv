@@ -82,8 +82,11 @@ module acl_part_spine
     end
   end
 
+  // The data register loads on a WRITE to any level, which keeps the level
+  // compare off its enable. Only one node operation is outstanding, so no
+  // other WRITE can arrive while this level holds one.
   always_ff @(posedge clk) begin
-    if (capture && sp_cmd_op == OP_WRITE)
+    if (sp_cmd_valid && sp_cmd_op == OP_WRITE)
       hold_data <= sp_cmd_data;
   end
 

@@ -18,13 +18,17 @@ Run  Level     Stage reached     WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 3    acl_part  placed, repaired  +3.8    0       +10.5    0.099     -    8,546     d9da8d3
 4    acl_part  placed, repaired  +0.6    0       +10.0    0.100     -    8,614     fc8e807 (1)
 5    acl_part  placed, repaired  +0.6    0       +10.0    0.100     -    8,615     fc8e807
+6    acl_part  placed, repaired  +1.4    0       +10.0    0.100     -    8,615     f370ce4
+7    acl_part  placed, repaired  0.0     0       +10.0    0.100     -    8,655     f370ce4 (2)
+8    acl_part  placed, repaired  +1.4    0       +10.0    0.100     -    8,615     f370ce4
 ===  ========  ================  ======  ======  =======  ========  ===  ========  ===========
 
 (1) Without the second ``repair_design``.
+(2) With a fanout limit of 24 in ``place.tcl``, not kept.
 
-Run records: part_1_first_place.rst (run 1) and
-part_3_scan_enable.rst (runs 3 to 5). The picture part_place.png shows run
-5 and is written by ``make part-picture`` (flow/part/layout_image.py):
+Run records: part_1_first_place.rst (run 1), part_3_scan_enable.rst (runs
+3 to 5) and part_7_fanout_limit.rst (runs 6 to 8). The picture
+part_place.png shows run 8 and is written by ``make part-picture`` (flow/part/layout_image.py):
 memories grey, flops blue, clock gates red, buffers and inverters orange,
 other logic green.
 

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run part_7: a fanout limit on the scan enable tree
-=================================================
+==================================================
 
 After run part_6 the worst setup paths all started at ``scan_en``. Slew
 repair had strung the enable's 3,566 SE loads on a chain of 16 buffers,

@@ -23,8 +23,8 @@ Run  Level     Stage reached     WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 8    acl_part  placed, repaired  +1.4    0       +10.0    0.100     -    8,615     f370ce4
 ===  ========  ================  ======  ======  =======  ========  ===  ========  ===========
 
-(1) Without the second ``repair_design``.
-(2) With a fanout limit of 24 in ``place.tcl``, not kept.
+Run 4 (1) lacked the second ``repair_design``, and run 7 (2) had a fanout
+limit of 24 in ``place.tcl``, which was not kept.
 
 Run records: part_1_first_place.rst (run 1), part_3_scan_enable.rst (runs
 3 to 5) and part_7_fanout_limit.rst (runs 6 to 8). The picture

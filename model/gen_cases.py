@@ -47,7 +47,6 @@ FLAG_ABANDON = 0x02
 FLAG_AT_RAISE = 0x04
 FLAG_SHOW = 0x08
 FLAG_SCAN = 0x10
-FLAG_STRICT = 0x20
 FLAG_AT_SLOT = 0x40
 
 UNKNOWN_RESULT = 0xFFFFFFFF
@@ -178,8 +177,8 @@ class Program:
             self.engine.fold()
             self.update(index, full=True)
 
-    def config(self, flags=0):
-        self.emit(OP_CONFIG, flags, 0, 0, 0, self.watchdog_us)
+    def config(self):
+        self.emit(OP_CONFIG, 0, 0, 0, 0, self.watchdog_us)
 
     # Keys
     def keys_batch(self, start, count):
@@ -1280,7 +1279,7 @@ def run_result_hold(nb, seed):
     cycle."""
     rng = random.Random(seed)
     prog = Program("result_hold", nb, key_table(rng, 32), 20)
-    prog.config(FLAG_STRICT)
+    prog.config()
     setup_tree(prog, rng, narrow_specs(rng, nb))
     prog.stream_on(0, 32)
     prog.wait(120)
@@ -1306,6 +1305,16 @@ def alloc_sweep(prog, rng):
 
     # Level 0 answers every position of the level, one node at a time
     for node in range(m.LEVEL_NODES):
+        assert prog.alloc(0, 0) == node
+    assert prog.alloc(0, 0) is None
+
+    # Every third node freed, so the two lowest free nodes of a group of 16
+    # sit three apart and start at a position that moves from group to group
+    freed = list(range(0, m.LEVEL_NODES, 3))
+    for node in freed:
+        prog.retire(0, node, 0)
+    fold()
+    for node in freed:
         assert prog.alloc(0, 0) == node
     assert prog.alloc(0, 0) is None
 

@@ -31,7 +31,6 @@ module acl_tb;
   localparam logic [7:0] FLAG_AT_RAISE = 8'h04;
   localparam logic [7:0] FLAG_SHOW     = 8'h08;
   localparam logic [7:0] FLAG_SCAN     = 8'h10;
-  localparam logic [7:0] FLAG_STRICT   = 8'h20;
   localparam logic [7:0] FLAG_AT_SLOT  = 8'h40;
 
   localparam int LATENCY     = 36;
@@ -203,8 +202,6 @@ module acl_tb;
 
   // Result fields held between results
   bit          held_seen;
-  bit          held_strict;
-  int          held_lapses;
   logic [15:0] held_rule;
   logic [15:0] held_tag;
   logic        held_error;
@@ -360,16 +357,7 @@ module acl_tb;
         held_error = res_error;
       end else if (held_seen && (res_rule !== held_rule || res_tag !== held_tag ||
                                  res_error !== held_error)) begin
-        // Outside the strict case a change in the first cycles of a core
-        // reset is counted, not failed: the result register loads the last
-        // keys that level 7 still passes on there (a listed miss)
-        if (!held_strict && crst_active && cycle >= crst_fall + 2 && cycle <= crst_fall + 5) begin
-          held_lapses++;
-          held_rule  = res_rule;
-          held_tag   = res_tag;
-          held_error = res_error;
-        end else
-          fail($sformatf("result fields changed without res_valid (tag %04h rule %04h error %0d, held %04h %04h %0d, cycle %0d)",
+        fail($sformatf("result fields changed without res_valid (tag %04h rule %04h error %0d, held %04h %04h %0d, cycle %0d)",
                        res_tag, res_rule, res_error, held_tag, held_rule, held_error, cycle));
       end
 
@@ -874,7 +862,6 @@ module acl_tb;
     results_kept   = 0;
     results_late   = 0;
     held_seen      = 1'b0;
-    held_lapses    = 0;
     ack_min        = 1000000;
     ack_max        = 0;
     ack_prev       = 1'b0;
@@ -929,7 +916,6 @@ module acl_tb;
     num_phases = int'(prog_mem[0][111:96]);
     $readmemh({folder, ".exp"}, exp_mem, 0, num_keys * num_phases - 1);
     watchdog_us = int'(prog_mem[0][95:64]);
-    held_strict = (prog_mem[0][119:112] & FLAG_STRICT) != 0;
 
     deadline_ns = real'(watchdog_us) * 1000.0;
 
@@ -950,9 +936,6 @@ module acl_tb;
     $display("NOTE %0d results checked, %0d clk cycles", results_seen, cycle);
     $display("NOTE %0d results around an update, %0d of them in the later phase",
              results_open, results_late);
-    if (held_lapses > 0)
-      $display("NOTE result fields changed without res_valid %0d times in the first cycles of a core reset",
-               held_lapses);
     if (results_dropped + results_kept > 0)
       $display("NOTE core resets discarded %0d keys, %0d results left after the reset rose",
                results_dropped, results_kept);

@@ -59,14 +59,16 @@ proc read_constraints {sdc} {
   }
 }
 
-# The flow times scan_en as a signal with the whole cycle, where sign-off
-# holds it by case analysis in each mode. Held constant, its net of some
-# 3,500 SE pins gets no port buffer and no repair, and shift paths get no
-# hold repair later.
+# The flow frees scan_en, which sign-off holds by case analysis in each
+# mode. Held constant, its net of some 3,500 SE pins gets no port buffer and
+# no repair, and shift paths get no hold repair later. It switches only in
+# test, against a 10 ns shift clock, so its setup is left out here: slew
+# repair alone strings its loads on one long buffer chain.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}$::outside -max 0 [get_ports scan_en]
   set_input_delay {*}$::outside -min 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Every endpoint timed and every clock defined. Pins matching a pattern in

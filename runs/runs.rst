@@ -21,14 +21,16 @@ Run  Level     Stage reached     WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 6    acl_part  placed, repaired  +1.4    0       +10.0    0.100     -    8,615     f370ce4
 7    acl_part  placed, repaired  0.0     0       +10.0    0.100     -    8,655     f370ce4 (2)
 8    acl_part  placed, repaired  +1.4    0       +10.0    0.100     -    8,615     f370ce4
+9    acl_part  placed, repaired  -2.0    -20.4   +10.6    0.100     -    8,614     ae65435
+10   acl_part  placed, repaired  +0.9    0       +9.3     0.099     -    8,612     1a2520d
 ===  ========  ================  ======  ======  =======  ========  ===  ========  ===========
 
 Run 4 (1) lacked the second ``repair_design``, and run 7 (2) had a fanout
 limit of 24 in ``place.tcl``, which was not kept.
 
 Run records: part_1_first_place.rst (run 1), part_3_scan_enable.rst (runs
-3 to 5) and part_7_fanout_limit.rst (runs 6 to 8). The picture
-part_place.png shows run 8 and is written by ``make part-picture`` (flow/part/layout_image.py):
+3 to 5), part_7_fanout_limit.rst (runs 6 to 8) and part_9_enable_setup.rst
+(runs 9 and 10). The picture part_place.png shows run 10 and is written by ``make part-picture`` (flow/part/layout_image.py):
 memories grey, flops blue, clock gates red, buffers and inverters orange,
 other logic green.
 

@@ -470,8 +470,10 @@ margin and is rounded up to 2.16 um (row, site and M4 track). With the
 estimated content (macros 5,618 um², taps about 120 um², 3,200 scan flops
 1,166 um², 18,800 other cells at about 0.106 um², 1,993 um²) the content is
 8,897 um², and the side is about 128 um, so the outline is about 130 x
-130 um. This figure is an estimate until the floorplan of the first
-synthesis has been recorded in the run table.
+130 um. The floorplan of the first synthesis at ``NUM_BOUNDS`` = 12
+(18,984 cells, 7,928 um² with the macros) gives a core side of 124.69 um
+and a die of 127.44 x 127.44 um, and the placed partition reaches 54.8%
+(partition run 5 in the run table).
 
 12.3 Layers and power
 ---------------------
@@ -698,24 +700,32 @@ slot per node operation, and the latency is 36 cycles (``workload``).
 15. Sizes
 =========
 
-The planned sizes are listed below. Both cell counts are estimates and
-stay so until the first synthesis of each level at the built
-``NUM_BOUNDS`` is recorded in the run table.
+The planned sizes are listed below with the figures of the first
+synthesis and placement of each level. ``NUM_BOUNDS`` was set to 12, the
+accepted value that comes nearest the planned partition size, because the
+partition synthesized to 17,730 cells at 10. Placed counts hold repair
+buffers, clock gates and taps.
 
-.. table:: Planned sizes
+.. table:: Planned and measured sizes
 
-   ====================  ============  ==============================================
-   Item                  Estimate      Derivation
-   ====================  ============  ==============================================
-   partition instances   22,000        key pipeline 1,400 flops, node registers 500,
-                                       bitmaps 1,024, about 3,200 flops in all, with
-                                       compare, SEC-DED and allocator logic
-   top instances         12,000        about 3,400 flops with the hub and spine
-   block instances       188,000       8 x 22,000 + 12,000
-   SRAM macros           32            4 per partition
-   partition outline     130 x 130 um  section 12.2
-   block outline         585 x 295 um  section 12.1
-   ====================  ============  ==============================================
+   ====================  ============  ===================  ===================================
+   Item                  Plan          Measured             Run
+   ====================  ============  ===================  ===================================
+   partition instances   22,000        18,984 synthesized,  partition run 5
+                                       21,050 placed
+   partition flops       about 3,200   3,714 scan flops     partition run 5
+   top instances         12,000        12,077 synthesized,  top run 4
+                                       13,889 placed
+                                       without taps
+   block instances       188,000       about 182,000        8 x 21,050 + 13,889
+   SRAM macros           32            32
+   partition outline     130 x 130 um  127.44 x 127.44 um   partition run 5
+   block outline         585 x 295 um  577.80 x 289.44 um   top run 4
+   channels              at most 12    7.56 and 10.80 um    top run 4
+   ====================  ============  ===================  ===================================
+
+The plan's figures were estimates from the flop counts. Both counts lie
+below them, so the block carries no logic added to reach a size.
 
 16. Kit Update
 ==============

@@ -724,8 +724,9 @@ buffers, clock gates and taps.
    channels              at most 12    7.56 and 10.80 um    top run 4
    ====================  ============  ===================  ===================================
 
-The plan's figures were estimates from the flop counts. Both counts lie
-below them, so the block carries no logic added to reach a size.
+The plan's figures were estimates from the flop counts. The partition
+lies below its estimate and the top on it, and no logic was added to reach
+a size.
 
 16. Kit Update
 ==============

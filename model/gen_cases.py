@@ -1463,6 +1463,16 @@ def run_fields(nb, seed):
         prog.set_flip(0)
         bound_probes(level, [block, block + 1], count_block(level + 1))
         prog.keys_batch(probe_keys, len(keys) - probe_keys)
+
+        # Slot 2 leads to a node that is written but never allocated, the
+        # last command of its level, so its keys fail on the free bit
+        spare = m.LEVEL_NODES - 16 + level
+        prog.write_node(level, block + 2, m.pack_node(
+            leaf=0, field_a=0, field_b=19, split=0, child_base=spare,
+            bounds=pass_bounds))
+        prog.write_node(level + 1, spare, m.pack_node(
+            leaf=1, rule=0x0F00 | level, bounds=pass_bounds))
+        prog.keys_batch(2 * per_slot, per_slot)
         prog.corr()
 
     # Level 0: every probe is a root of its own

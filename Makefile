@@ -16,3 +16,21 @@ help:
 include flow/common/kit.mk
 include flow/part/part.mk
 -include flow/top.mk
+
+# ----------------------------------------------------------------------------
+# Protocol models and checks outside the flow
+# ----------------------------------------------------------------------------
+.PHONY: model four-state floorplan-check ci
+model:
+	bash model/murphi/run.sh
+
+four-state:
+	scripts/four_state.sh
+
+floorplan-check: $(PART_BUILD)/3_place.odb
+	scripts/check_floorplan.sh $(PART_BUILD)/3_place.odb
+
+ci:
+	bash scripts/ci.sh
+
+HELP_TARGETS += model four-state floorplan-check ci

@@ -6,6 +6,7 @@ source flow/common/openroad.tcl
 
 read_db $build_dir/2_floorplan.odb
 apply_flow_settings
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 read_constraints $sdc_file
 free_scan_enable
 # Chains are stitched after this step, so scan inputs are still open

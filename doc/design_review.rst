@@ -33,7 +33,7 @@ are run by ``make model`` and pass.
         child offset up to 72, outside a 64-node                   2^(wa+wb) nodes, ALLOC up to 128, and a split    specification
         block.                                                     above ``NUM_BOUNDS`` is a node error.
    R4   A 130 x 120 um partition at 54% holds 8,424      serious   Outline sized from the first synthesis, about    floorplan sizing of the first synthesis;
-        um², against 8,897 um² of content (57%).                   130 x 130 um, block about 585 x 295 um.          utilization at placement (planned)
+        um², against 8,897 um² of content (57%).                   130 x 130 um, block about 585 x 295 um.          54.9% at placement, partition run 10
    R5   The root-gate enable register clocked near the   serious   Clock it at the mean arrival of the port         partition ``clocks`` check after clock
         clock pin is 150 to 200 ps ahead of the port               registers, or list it as a timing offset with    tree synthesis (planned)
         registers, beyond the 45 ps port-skew limit.               its reason.
@@ -45,8 +45,8 @@ are run by ``make model`` and pass.
                                                                    in flight are discarded without a result.
    R8   An ALLOC clearing its block from a bitmap value  minor     One next-state expression on the current value   ``fold_alloc``, ``epoch_pipeline`` model
         read before a FOLD loses the freed nodes.                  for every free-bitmap update.
-   R9   The read-path estimate used the macro's          minor     Budget 240 ps with the 10% derate.               placed timing of the read path at SS
-        typical 218 ps without its derate.                                                                          (planned)
+   R9   The read-path estimate used the macro's          minor     Budget 240 ps with the 10% derate.               placed timing at SS with the derate,
+        typical 218 ps without its derate.                                                                          partition run 10 (ideal clocks)
    R10  The kit's macro model ORs write data into the    minor     A plain-write model for the project's own        ``review``
         word, so a rewritten node reads back with                  simulations, named as the macro's model in the
         multi-bit errors.                                          sign-off configuration.
@@ -59,3 +59,9 @@ are run by ``make model`` and pass.
                                                                    and no new request is taken until the
                                                                    synchronized acknowledge is low.
    ===  ===============================================  ========  ===============================================  ==========================================
+
+Note that a register master on this port cannot reach the drain window of
+case A: the drain of at most 36 cycles ends before the next request crosses
+the synchronizers. The ``update`` run therefore shows a RETIRE withheld
+between the end of the drain and the FOLD, and the message model covers
+the drain window itself.

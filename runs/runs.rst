@@ -72,15 +72,18 @@ top_1  acl_top  global place, stopped   -       -       -        0.43 (2)  -    
 top_2  acl_top  repaired, not legal     -173.7  -270.6  -        not kept  -    -         563d6d1 (3)
 top_3  acl_top  placed, repaired        -50.3   -50.3   -        0.099     -    -         563d6d1
 top_4  acl_top  placed, repaired        +17.1   0       +9.8     0.099     -    2,137     3a366cc
+top_5  acl_top  placed, repaired        -89.8   -1378   -        not kept  -    -         1dac313
+top_6  acl_top  placed, repaired        -270.8  -13012  -        not kept  -    -         1dac313 (4)
 =====  =======  ======================  ======  ======  =======  ========  ===  ========  ===========
 
 (2) At iteration 1,410, where the run was stopped.
 (3) The flow of that commit without the vote by loads and with legalization
 at the default displacement.
+(4) With the core reset synchronizer in the hub region.
 
-Run records: top_1_regions.rst (runs top_1 to top_3) and
-top_4_test_controls.rst (run top_4). The picture top_place.png shows run
-top_4.
+Run records: top_1_regions.rst (runs top_1 to top_3),
+top_4_test_controls.rst (run top_4) and top_5_reset_tree.rst (runs top_5
+and top_6). The picture top_place.png shows run top_4.
 
 Top flow checks
 ===============

@@ -34,6 +34,7 @@
     "files": [
       "rtl/acl_secded_enc.sv",
       "rtl/acl_reset_sync.sv",
+      "rtl/acl_reset_stage.sv",
       "rtl/acl_key_input.sv",
       "rtl/acl_turn.sv",
       "rtl/acl_result.sv",

@@ -28,17 +28,21 @@ The block has two clock domains. They are asynchronous to each other.
    ``reg_rst_n``   in     register-port reset, active low, sampled on ``reg_clk``
    ==============  =====  ===========================================================
 
-Each reset pin is sampled by a two-flop synchronizer in its own domain, so
-a reset takes effect in the second rising edge of its clock after the pin
-falls, and ends likewise after the pin rises. All flops use synchronous
-reset. The minimum lengths below are binding on the user.
+Each reset pin is sampled by a two-flop synchronizer in its own domain.
+``reg_rst_n`` therefore takes effect at the second rising edge of
+``reg_clk`` after the pin falls. The core reset passes one more register in
+each region of the top, so ``rst_n`` takes effect at the third rising edge
+of ``clk`` after the pin falls. Each reset ends likewise after its pin
+rises. With ``scan_mode`` high both pins act at the next edge. All flops
+use synchronous reset. The minimum lengths below are binding on the user.
 
 .. table:: Minimum reset lengths
 
    ==============  ===========================  =================================================
    Reset           Minimum length               Counted from
    ==============  ===========================  =================================================
-   ``rst_n``       16 ``clk`` cycles            synchronizer (2), partition reset stage (1),
+   ``rst_n``       16 ``clk`` cycles            synchronizer (2), region stage (1), partition
+                                                reset stage (1),
                                                 root-gate enable register and gate (2), spine
                                                 and pair stages (3), margin
    ``reg_rst_n``   32 ``reg_clk`` cycles        synchronizers on both sides (2 + 2), and the

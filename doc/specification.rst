@@ -308,8 +308,12 @@ to the root gates are clocked, which keeps idle standard-cell power within 15% o
 
 Each clock domain has its own reset pin, synchronized by an ``acl_sync`` in
 that domain. All flops use synchronous reset, because the kit's scan flops
-have no reset pin. In ``scan_mode`` each pin drives its reset directly, and
-the partition reset stage is bypassed. The binding minimum lengths are given
+have no reset pin. The synchronized core reset is registered once more in
+each of seven regions of the top (west column, east column, hub and the four
+pair stages, each pair stage also feeding its two partitions), so that no
+reset net has to cross the die within one cycle. In ``scan_mode`` each pin
+drives its reset directly, and the region and partition reset stages are
+bypassed. The binding minimum lengths are given
 in section 2 of the interface document. Their derivation is listed below.
 
 .. table:: Reset lengths
@@ -317,7 +321,8 @@ in section 2 of the interface document. Their derivation is listed below.
    ==============  =================================================  ===========================
    Reset           Counted in cycles of the clock it clears           Clock it need not clear
    ==============  =================================================  ===========================
-   ``rst_n``       ``clk``: synchronizer 2, partition reset stage 1,  ``reg_clk`` (not reset)
+   ``rst_n``       ``clk``: synchronizer 2, region stage 1,           ``reg_clk`` (not reset)
+                   partition reset stage 1,
                    root-gate enable register and gate 2, hub and
                    pair stages 3, and margin
    ``reg_rst_n``   ``reg_clk``: synchronizers 2 + 2, and the          none (``clk`` must run)
@@ -331,7 +336,8 @@ in section 2 of the interface document. Their derivation is listed below.
 
 The synchronized core reset forces ``key_ready`` low after its register, so
 no key is accepted while the core is in reset. It reaches every partition
-through the partition reset stage, and every root-gate enable register
+through its region stage and the partition reset stage, and every
+root-gate enable register
 resets to 1, so gated flops see edges for the whole reset. Keys in flight
 are discarded without a result. The epoch unit returns to no live root,
 epoch 0 and zero counts, the bitmaps to all free and nothing retired, and

@@ -38,6 +38,14 @@ module acl_top
 
   // Resets
   logic         rst_n_core;
+  logic [6:0]   rst_n_region;
+  logic         rst_n_west;
+  logic         rst_n_east;
+  logic         rst_n_hub;
+  logic         rst_n_pair_0_7;
+  logic         rst_n_pair_1_6;
+  logic         rst_n_pair_2_5;
+  logic         rst_n_pair_3_4;
   logic         rst_n_reg;
 
   // Level chain, west input and east output of every level
@@ -169,6 +177,26 @@ module acl_top
     .rst_n     (rst_n_core)
   );
 
+  // One registered copy of the core reset in each region, so that no reset
+  // net spans the die within a cycle
+  for (genvar region = 0; region < 7; region++) begin : g_core_reset
+    acl_reset_stage u_stage (
+      .clk       (clk),
+      .rst_n_in  (rst_n_core),
+      .rst_n_pin (rst_n),
+      .scan_mode (scan_mode),
+      .rst_n     (rst_n_region[region])
+    );
+  end
+
+  assign rst_n_west     = rst_n_region[0];
+  assign rst_n_east     = rst_n_region[1];
+  assign rst_n_hub      = rst_n_region[2];
+  assign rst_n_pair_0_7 = rst_n_region[3];
+  assign rst_n_pair_1_6 = rst_n_region[4];
+  assign rst_n_pair_2_5 = rst_n_region[5];
+  assign rst_n_pair_3_4 = rst_n_region[6];
+
   acl_reset_sync u_reg_reset (
     .clk       (reg_clk),
     .rst_n_pin (reg_rst_n),
@@ -182,7 +210,7 @@ module acl_top
 
   acl_key_input u_key_input (
     .clk        (clk),
-    .rst_n      (rst_n_core),
+    .rst_n      (rst_n_west),
     .key_valid  (key_valid),
     .key_data   (key_data),
     .key_tag    (key_tag),
@@ -223,7 +251,7 @@ module acl_top
 
   acl_turn u_turn (
     .clk       (clk),
-    .rst_n     (rst_n_core),
+    .rst_n     (rst_n_east),
     .in_wake   (east_wake[3]),
     .in_valid  (east_valid[3]),
     .in_key    (east_key[3]),
@@ -246,7 +274,7 @@ module acl_top
 
   acl_part u_level0 (
     .clk          (clk),
-    .rst_n        (rst_n_core),
+    .rst_n        (rst_n_pair_0_7),
     .level_id     (3'd0),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
@@ -284,7 +312,7 @@ module acl_top
 
   acl_part u_level1 (
     .clk          (clk),
-    .rst_n        (rst_n_core),
+    .rst_n        (rst_n_pair_1_6),
     .level_id     (3'd1),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
@@ -322,7 +350,7 @@ module acl_top
 
   acl_part u_level2 (
     .clk          (clk),
-    .rst_n        (rst_n_core),
+    .rst_n        (rst_n_pair_2_5),
     .level_id     (3'd2),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
@@ -360,7 +388,7 @@ module acl_top
 
   acl_part u_level3 (
     .clk          (clk),
-    .rst_n        (rst_n_core),
+    .rst_n        (rst_n_pair_3_4),
     .level_id     (3'd3),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
@@ -398,7 +426,7 @@ module acl_top
 
   acl_part u_level4 (
     .clk          (clk),
-    .rst_n        (rst_n_core),
+    .rst_n        (rst_n_pair_3_4),
     .level_id     (3'd4),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
@@ -436,7 +464,7 @@ module acl_top
 
   acl_part u_level5 (
     .clk          (clk),
-    .rst_n        (rst_n_core),
+    .rst_n        (rst_n_pair_2_5),
     .level_id     (3'd5),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
@@ -474,7 +502,7 @@ module acl_top
 
   acl_part u_level6 (
     .clk          (clk),
-    .rst_n        (rst_n_core),
+    .rst_n        (rst_n_pair_1_6),
     .level_id     (3'd6),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
@@ -512,7 +540,7 @@ module acl_top
 
   acl_part u_level7 (
     .clk          (clk),
-    .rst_n        (rst_n_core),
+    .rst_n        (rst_n_pair_0_7),
     .level_id     (3'd7),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
@@ -554,7 +582,7 @@ module acl_top
 
   acl_result u_result (
     .clk       (clk),
-    .rst_n     (rst_n_core),
+    .rst_n     (rst_n_west),
     .in_valid  (east_valid[7]),
     .in_tag    (east_tag[7]),
     .in_epoch  (east_epoch[7]),
@@ -578,7 +606,7 @@ module acl_top
 
   acl_epoch u_epoch (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_west),
     .accept         (accept),
     .res_valid      (res_valid),
     .res_epoch      (res_epoch),
@@ -622,7 +650,7 @@ module acl_top
 
   acl_hub u_hub (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_hub),
     .scan_en        (scan_en),
     .req_level      (req_level),
     .held_write     (held_write),
@@ -667,7 +695,7 @@ module acl_top
   acl_spine_stage u_pair_1_6 (
     .clk              (clk),
     .gated_clk        (hub_clk),
-    .rst_n            (rst_n_core),
+    .rst_n            (rst_n_pair_1_6),
     .in_wake          (sp_wake),
     .in_cmd_valid     (sp_cmd_valid),
     .in_cmd_op        (sp_cmd_op),
@@ -700,7 +728,7 @@ module acl_top
   acl_spine_stage u_pair_0_7 (
     .clk              (clk),
     .gated_clk        (hub_clk),
-    .rst_n            (rst_n_core),
+    .rst_n            (rst_n_pair_0_7),
     .in_wake          (pair_1_6_wake),
     .in_cmd_valid     (pair_1_6_cmd_valid),
     .in_cmd_op        (pair_1_6_cmd_op),
@@ -733,7 +761,7 @@ module acl_top
   acl_spine_stage u_pair_2_5 (
     .clk              (clk),
     .gated_clk        (hub_clk),
-    .rst_n            (rst_n_core),
+    .rst_n            (rst_n_pair_2_5),
     .in_wake          (sp_wake),
     .in_cmd_valid     (sp_cmd_valid),
     .in_cmd_op        (sp_cmd_op),
@@ -766,7 +794,7 @@ module acl_top
   acl_spine_stage u_pair_3_4 (
     .clk              (clk),
     .gated_clk        (hub_clk),
-    .rst_n            (rst_n_core),
+    .rst_n            (rst_n_pair_3_4),
     .in_wake          (pair_2_5_wake),
     .in_cmd_valid     (pair_2_5_cmd_valid),
     .in_cmd_op        (pair_2_5_cmd_op),

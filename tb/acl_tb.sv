@@ -35,6 +35,7 @@ module acl_tb;
 
   localparam int LATENCY     = 36;
   localparam int CRST_MIN    = 16;
+  localparam int CRST_EDGES  = 3;
   localparam int RRST_MIN    = 32;
   localparam int MAX_KEYS    = 1024;
   localparam int MAX_EXP     = 65536;
@@ -229,12 +230,13 @@ module acl_tb;
     return product[15:0] ^ 16'h5A3C;
   endfunction
 
-  // The synchronizer delays both edges of the reset by two clk edges, and
-  // scan_mode bypasses it, so the pin acts at the next edge
+  // The synchronizer and the region reset stage delay both edges of the
+  // reset by three clk edges, and scan_mode bypasses them, so the pin acts
+  // at the next edge
   function automatic bit in_core_reset(input longint c);
     if (crst_scan)
       return crst_active && c >= crst_fall + 1 && c <= crst_rise;
-    return crst_active && c >= crst_fall + 2 && c <= crst_rise + 1;
+    return crst_active && c >= crst_fall + CRST_EDGES && c <= crst_rise + CRST_EDGES - 1;
   endfunction
 
   task automatic check_result(input entry_t head);
@@ -293,12 +295,12 @@ module acl_tb;
         phase_hi++;
       end
     end
-    if (crst_active && cycle == crst_fall + 3)
+    if (crst_active && cycle == crst_fall + CRST_EDGES + 1)
       crst_noack_from = $realtime + 4.5 * reg_period_ns;
     if (crst_active && cycle == crst_rise) begin
       rst_n = 1'b1;
     end
-    if (crst_active && cycle == crst_rise + 2) begin
+    if (crst_active && cycle == crst_rise + CRST_EDGES) begin
       crst_noack_to = $realtime - period_ns;
       crst_active   = 1'b0;
       crst_scan     = 1'b0;
@@ -318,7 +320,7 @@ module acl_tb;
     // due in the two cycles after the synchronized reset rises may still
     // leave, because the partitions register the reset once more.
     if (checks_on && !failed) begin
-      if (crst_active && cycle == crst_fall + 4) begin
+      if (crst_active && cycle == crst_fall + CRST_EDGES + 2) begin
         while (pending_q.size() > 0 && pending_q[0].due >= cycle) begin
           void'(pending_q.pop_front());
           results_dropped++;
@@ -332,14 +334,14 @@ module acl_tb;
                          pending_q.size() > 0 ? pending_q[0].due : -1, cycle));
         head = pending_q.pop_front();
         check_result(head);
-        if (crst_active && cycle >= crst_fall + 2)
+        if (crst_active && cycle >= crst_fall + CRST_EDGES)
           results_kept++;
         if (LATENCY > max_latency)
           max_latency = LATENCY;
       end else if (res_valid !== 1'b0) begin
         fail("res_valid unknown");
       end else if (pending_q.size() > 0 && pending_q[0].due == cycle) begin
-        if (crst_active && cycle >= crst_fall + 2 && cycle <= crst_fall + 3) begin
+        if (crst_active && cycle >= crst_fall + CRST_EDGES && cycle <= crst_fall + CRST_EDGES + 1) begin
           void'(pending_q.pop_front());
           results_dropped++;
         end

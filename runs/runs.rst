@@ -23,10 +23,14 @@ Run  Level     Stage reached     WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 8    acl_part  placed, repaired  +1.4    0       +10.0    0.100     -    8,615     f370ce4
 9    acl_part  placed, repaired  -2.0    -20.4   +10.6    0.100     -    8,614     ae65435
 10   acl_part  placed, repaired  +0.9    0       +9.3     0.099     -    8,612     1a2520d
+11   acl_part  placed, repaired  +2.3    0       +8.3     0.099     -    8,611     440c3d5 (3)
 ===  ========  ================  ======  ======  =======  ========  ===  ========  ===========
 
 Run 4 (1) lacked the second ``repair_design``, and run 7 (2) had a fanout
-limit of 24 in ``place.tcl``, which was not kept.
+limit of 24 in ``place.tcl``, which was not kept. Run 11 (3) sets the signal
+layers to M2 to M6 before global placement, so that the routability model
+sees the partition's own layer limit; the floorplan and scan check passes on
+it (10 of 10 targets).
 
 Run records: part_1_first_place.rst (run 1), part_3_scan_enable.rst (runs
 3 to 5), part_7_fanout_limit.rst (runs 6 to 8) and part_9_enable_setup.rst

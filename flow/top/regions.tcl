@@ -42,13 +42,13 @@ set region_boxes [dict create \
 # drives them.
 set unit_rules {
   west     {^u_key_input\. ^u_epoch\. ^u_result\. ^u_core_reset\. ^res_ ^live_ ^root_valid ^draining
-            ^commit_busy ^fold_pending}
-  east     {^u_turn\.}
-  pair_0_7 {^pair_0_7_}
-  pair_1_6 {^pair_1_6_}
-  pair_2_5 {^pair_2_5_}
-  pair_3_4 {^pair_3_4_}
-  hub      {^u_hub\. ^sp_ ^ack_ ^commit_root ^commit_request}
+            ^commit_busy ^fold_pending ^g_core_reset[^0-9]+0[^0-9]}
+  east     {^u_turn\. ^g_core_reset[^0-9]+1[^0-9]}
+  pair_0_7 {^pair_0_7_ ^g_core_reset[^0-9]+3[^0-9]}
+  pair_1_6 {^pair_1_6_ ^g_core_reset[^0-9]+4[^0-9]}
+  pair_2_5 {^pair_2_5_ ^g_core_reset[^0-9]+5[^0-9]}
+  pair_3_4 {^pair_3_4_ ^g_core_reset[^0-9]+6[^0-9]}
+  hub      {^u_hub\. ^sp_ ^ack_ ^commit_root ^commit_request ^g_core_reset[^0-9]+2[^0-9]}
   reg_port {^u_reg_port\. ^u_reg_reset\. ^reg_ ^held_ ^req_level}
 }
 

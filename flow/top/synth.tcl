@@ -32,6 +32,10 @@ hierarchy -check -top $design
 # sit on opposite sides of it: keep each stage's own flops.
 setattr -set keep 1 "$design/t:\$*dff*" "$design/c:\$driver\$u_pair_*" %i
 
+# The region copies of the core reset are equal by design: each must stay
+# in its own region, so none may be merged.
+setattr -set keep 1 "$design/t:\$*dff*" "$design/c:\$driver\$g_core_reset*" %i
+
 # ----------------------------------------------------------------------------
 # Generic synthesis, flat
 # ----------------------------------------------------------------------------

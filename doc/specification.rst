@@ -641,11 +641,13 @@ loop does not depend on. These are covered by the testbench (section 14).
 
 The self-checking testbench compares the engine against the reference model
 over the runs ``workload``, ``idle``, ``update``, ``errors``, ``core_reset``,
-``reg_reset``, ``min_reset``, ``review``, ``splits`` and ``fold_alloc``. The
-``workload`` run measures the throughput and latency and gives the activity
-for power. Beside the bench, the four-state Icarus run checks that no
-control output is unknown after reset, a scan shift simulation passes
-patterns through every chain, and ``make model`` runs the protocol models.
+``reg_reset``, ``min_reset``, ``review``, ``splits``, ``fold_alloc``,
+``fields`` and ``result_hold``. The ``workload`` run measures the throughput
+and latency and gives the activity for power. Beside the bench, the
+four-state Icarus run checks that no control output is unknown after reset,
+and ``make model`` runs the protocol models. A scan shift simulation through
+every chain follows once the chains of both levels are stitched in the
+routed netlists.
 
 14.1 Test cases from the protocol models
 ----------------------------------------
@@ -699,9 +701,13 @@ first cycle after it (``core_reset``, ``reg_reset``), at its minimum length
 alone and together from a random start and in each cycle of a transfer
 between the clocks (``min_reset``). A node is written, retired, folded,
 rewritten with other data and read back, and a reset of an idle engine with
-allocated nodes is followed by a free-node count (``review``). The
-throughput is at least 99.9% of key slots over the sustained run, less one
-slot per node operation, and the latency is 36 cycles (``workload``).
+allocated nodes is followed by a free-node count (``review``). Every key field is
+selected on both sides, every data bit is corrected, and keys fall at and
+just below each boundary (``fields``). The result fields hold their values
+between results and across a core reset, and ALLOC is swept over whole and
+half-used levels (``result_hold``, ``fold_alloc``). The throughput is at
+least 99.9% of key slots over the sustained run, less one slot per node
+operation, and the latency is 36 cycles (``workload``).
 
 15. Sizes
 =========

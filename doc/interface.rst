@@ -65,6 +65,7 @@ never answer a new request.
   high, so no key is accepted while the core is in reset.
 * Keys in flight are discarded without a result. ``res_valid`` is low
   during reset.
+* A node operation waiting in a level is discarded and never executes.
 * There is no live root, the live epoch is 0 and both in-flight counters
   are 0. Keys accepted after reset complete with ``res_error`` set until
   the first commit.

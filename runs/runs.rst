@@ -78,16 +78,19 @@ top_3  acl_top  placed, repaired        -50.3   -50.3   -        0.099     -    
 top_4  acl_top  placed, repaired        +17.1   0       +9.8     0.099     -    2,137     3a366cc
 top_5  acl_top  placed, repaired        -89.8   -1378   -        not kept  -    -         1dac313
 top_6  acl_top  placed, repaired        -270.8  -13012  -        not kept  -    -         1dac313 (4)
+top_7  acl_top  placed, repaired        +14.1   0       +9.8     0.070     -    2,137     6b76f0d (5)
 =====  =======  ======================  ======  ======  =======  ========  ===  ========  ===========
 
 (2) At iteration 1,410, where the run was stopped.
 (3) The flow of that commit without the vote by loads and with legalization
 at the default displacement.
 (4) With the core reset synchronizer in the hub region.
+(5) Region copies of the core reset; record top_7_region_resets.rst.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
-top_4_test_controls.rst (run top_4) and top_5_reset_tree.rst (runs top_5
-and top_6). The picture top_place.png shows run top_4.
+top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
+and top_6) and top_7_region_resets.rst (run top_7). The picture
+top_place.png shows run top_7.
 
 Top flow checks
 ===============

@@ -148,19 +148,19 @@ word holds 120 data bits and 8 check bits, so a node has 240 data bits
 
 .. table:: Node data fields
 
-   ================  ==============  ==================================================
-   Field             Bits of ``d``   Meaning
-   ================  ==============  ==================================================
-   ``leaf``          0               node holds a rule and ends the walk
-   ``epoch``         4:1             live epoch when the node was written (stamped)
-   ``field_a``       9:5             key field index of dimension A, 0 to 19
-   ``field_b``       14:10           key field index of dimension B, 0 to 19
-   ``split``         18:15           boundaries 0 to split-1 belong to dimension A
-   ``child_base``    27:19           base of the child block in the next level
-   ``rule``          43:28           rule index of a leaf
-   (reserved)        47:44           written as given, not used
-   ``bound[i]``      48+16i+15:48+16i  boundary *i*, *i* = 0 to 11
-   ================  ==============  ==================================================
+   ================  =================  ==================================================
+   Field             Bits of ``d``      Meaning
+   ================  =================  ==================================================
+   ``leaf``          0                  node holds a rule and ends the walk
+   ``epoch``         4:1                live epoch when the node was written (stamped)
+   ``field_a``       9:5                key field index of dimension A, 0 to 19
+   ``field_b``       14:10              key field index of dimension B, 0 to 19
+   ``split``         18:15              boundaries 0 to split-1 belong to dimension A
+   ``child_base``    27:19              base of the child block in the next level
+   ``rule``          43:28              rule index of a leaf
+   (reserved)        47:44              written as given, not used
+   ``bound[i]``      63+16i:48+16i      boundary *i*, *i* = 0 to 11
+   ================  =================  ==================================================
 
 A build compares ``bound[0]`` to ``bound[NUM_BOUNDS-1]``. The other slots
 are stored and ignored. This build has ``NUM_BOUNDS`` = 12.

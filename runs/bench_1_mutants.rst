@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Bench runs: mutants of both configurations
-=========================================
+==========================================
 
 The first sign-off mutant draw on the top (bench of commit 97c4de4 and the
 RTL of that time, ``NUM_BOUNDS`` = 10) caught 17 of 30 mutants over all

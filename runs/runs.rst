@@ -81,11 +81,10 @@ top_6  acl_top  placed, repaired        -270.8  -13012  -        not kept  -    
 top_7  acl_top  placed, repaired        +14.1   0       +9.8     0.070     -    2,137     6b76f0d (5)
 =====  =======  ======================  ======  ======  =======  ========  ===  ========  ===========
 
-(2) At iteration 1,410, where the run was stopped.
-(3) The flow of that commit without the vote by loads and with legalization
-at the default displacement.
-(4) With the core reset synchronizer in the hub region.
-(5) Region copies of the core reset; record top_7_region_resets.rst.
+Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
+that commit without the vote by loads and with legalization at the default
+displacement; (4) with the core reset synchronizer in the hub region; (5)
+region copies of the core reset, in record top_7_region_resets.rst.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5

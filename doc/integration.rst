@@ -145,12 +145,14 @@ synchronizer first stages are not on any chain.
 The block is not signed off. The items below are still open.
 
 * The bump positions that feed the M8 and M9 grid are not stated.
-* The outline (about 585 x 295 um) and the pin positions are estimates until
-  the floorplan from the first synthesis at the built ``NUM_BOUNDS`` is
-  recorded.
+* The outline is 577.80 x 289.44 um from the first synthesis at
+  ``NUM_BOUNDS`` = 12 (top run top_7). The pin positions follow the
+  floorplan script and can move until routing.
 * Clock insertion delays at ``clk`` and ``reg_clk`` are not known before
   clock-tree synthesis.
-* The chain lengths come from the stitched netlist.
+* Each partition's four chains hold 891 or 892 flops (partition run 11).
+  The top's own chains 16 to 19 are not stitched yet, and its flops are
+  not yet swapped to scan flops.
 * Full-load and idle power figures come from the sustained bench run's
   activity on the routed database.
 * The Makefile has no hand-off target yet for GDS, netlist, SPEF and the

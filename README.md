@@ -11,41 +11,56 @@ four `fakeram_256x128` memories (`u_level0` to `u_level7`), and the top
 `acl_top` holds the key input, the epoch unit, the result register and the
 hub on a central spine.
 
-![Placed partition acl_part](runs/part_place.png)
+![Placed top acl_top](runs/top_place.png)
 
-The picture shows the placed partition of run 5 (memories grey, flops
-blue, clock gates red, buffers orange, other logic green).
+The picture shows the placed top of run top_7: the eight partitions in two
+rows around the spine, the west column (red) with the key input, epoch
+unit and result register, the east column (blue) with the turn register,
+the hub (orange) in the middle of the spine with the four pair stages
+beside it, and the register port (cyan) on the south edge. The placed
+partition is in `runs/part_place.png`.
 
 ## Status
 
 The design is **not signed off**. Both levels are implemented at full size
-to placement. Clock trees, routing, GDS and a whole sign-off run are the
-next work, as are the kit-update ECO and the hand-off views. The RTL is not
-frozen.
+and placed at 909 ps with positive setup slack at SS. Clock trees, routing,
+GDS and a whole sign-off run are the next work, as are the kit-update ECO
+and the hand-off views. The RTL is not frozen. No item is listed in
+`signoff/pending` or `tb/pending`, because every check that CI runs passes;
+the checks that have not run yet are those named above.
 
 ## Targets and results
 
 The table below gives each target of the specification against the latest
-measured figure, with the run and commit that produced it. A dash means
-that no run has measured it yet.
+measured figure, with the run and commit that produced it. Timing figures
+are from placement with ideal clocks and placement parasitics, and rest on
+the memory's typical-only view with its 10% derate, so they are estimates
+until the routed sign-off run. A dash means that no run has measured it.
 
-| Target                                   | Limit               | Measured                       | Run, commit                 |
-|------------------------------------------|---------------------|--------------------------------|-----------------------------|
-| Core clock, setup at SS, partition       | 909 ps, WNS >= 0    | WNS +0.6 ps, placed            | part run 5, fc8e807         |
-| Core clock, setup at SS, top             | 909 ps, WNS >= 0    | TOP_WNS                        | TOP_RUN                     |
-| Hold at FF                               | >= 0                | -                              | -                           |
-| Lookup slots (bench workload)            | >= 99.9 %           | 100.0 %                        | bench, 3a1513c              |
-| Lookup latency                           | <= 40 cycles        | 36 cycles                      | bench, 3a1513c              |
-| Epoch loop in one cycle                  | one cycle           | one registered cycle (RTL)     | -                           |
-| SLVT share, partition                    | <= 25 % of cells    | 3.4 %, placed                  | part run 5, fc8e807         |
-| Partition utilization                    | 54 %                | 54.8 %, placed                 | part run 5, fc8e807         |
-| Channels between partitions              | <= 12 um            | TOP_CHANNEL                    | TOP_RUN                     |
-| Idle standard-cell power vs full load    | <= 15 %             | -                              | -                           |
-| Static IR drop, partition plus top       | <= 2.5 % per rail   | -                              | -                           |
-| Partition cells (plan 22,000)            | estimate            | 18,984 synthesized, 21,050 placed | part run 5, fc8e807      |
-| Top cells (plan 12,000)                  | estimate            | TOP_CELLS                      | TOP_RUN                     |
-| Mutants caught (sign-off draw)           | 26 of 30, 14 of 20  | see tb/pending                 | -                           |
-| Coverage, lines and branches             | 90 %                | passed                         | coverage run on 3a1513c     |
+| Target                                   | Limit               | Measured                              | Run, commit              |
+|------------------------------------------|---------------------|---------------------------------------|--------------------------|
+| Setup at SS, partition (909 ps)          | WNS >= 0            | +2.3 ps, TNS 0, placed                | part run 11, 440c3d5     |
+| Setup at SS, top (909 ps)                | WNS >= 0            | +14.1 ps, TNS 0, placed               | top_7, 6b76f0d           |
+| Hold at FF                               | >= 0                | - (SS, ideal clocks: +8.3 and +9.8 ps) | part run 11, top_7      |
+| Lookup slots (bench workload)            | >= 99.9 %           | 100.0 %                               | bench, 6330e03           |
+| Lookup latency                           | <= 40 cycles        | 36 cycles                             | bench, 6330e03           |
+| Epoch loop in one cycle                  | one cycle           | one registered cycle in the RTL       | -                        |
+| SLVT share                               | <= 25 % of cells    | 3.4 % partition, 0.0 % top            | part run 11, top_7       |
+| Partition utilization                    | 54 %                | 54.9 %, placed                        | part run 11, 440c3d5     |
+| Channels between partitions              | <= 12 um            | 7.56 and 10.80 um                     | top_7, 6b76f0d           |
+| Idle standard-cell power vs full load    | <= 15 %             | -                                     | -                        |
+| Static IR drop, partition plus top       | <= 2.5 % per rail   | -                                     | -                        |
+| Partition cells (plan 22,000)            | estimate            | 18,984 synthesized, 21,034 placed     | part run 11, 440c3d5     |
+| Top cells (plan 12,000)                  | estimate            | 12,072 synthesized, 13,904 placed     | top_7, 6b76f0d           |
+| Mutants, top (sign-off draw)             | 26 of 30, 14 of 20  | 27 of 30, 17 of 20                    | bench before 4a73226     |
+| Mutants, partition (sign-off draw)       | 26 of 30, 14 of 20  | 30 of 30, 20 of 20                    | bench before 4a73226     |
+| Coverage, lines and branches             | 90 %                | passed                                | 3a1513c                  |
+| Protocol models (`make model`)           | no error            | both pass, 2.6 M and 16 k states      | 440c3d5                  |
+
+The mutant figures were measured before the region reset stages (commit
+4a73226); CI draws them again on every landing. Routing, the clock trees,
+hold at FF, power, IR drop, DRC, LVS and the hand-off views have not been
+run.
 
 ## Layout of the repository
 

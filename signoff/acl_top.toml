@@ -51,3 +51,23 @@ reason = "reset pins, each sampled by a two-flop synchronizer in its own domain"
 patch   = "tests/faults/reg_ack_no_reset.patch"
 command = "scripts/four_state.sh"
 says    = "FOUR-STATE FAIL"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["req_level"]
+reason = "request level of the four-phase register handshake, into the core through acl_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ack_level"]
+reason = "acknowledge level of the handshake, back to reg_clk through acl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["held_addr", "held_wdata", "held_write"]
+reason = "held in reg_clk flops from the request until the acknowledge, read by the core only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ack_rdata"]
+reason = "read data held in the core until the request falls, captured on reg_clk when the synchronized acknowledge rises"

@@ -52,13 +52,13 @@ until the routed sign-off run. A dash means that no run has measured it.
 | Static IR drop, partition plus top       | <= 2.5 % per rail   | -                                     | -                        |
 | Partition cells (plan 22,000)            | estimate            | 18,984 synthesized, 21,034 placed     | part run 11, 440c3d5     |
 | Top cells (plan 12,000)                  | estimate            | 12,072 synthesized, 13,904 placed     | top_7, 6b76f0d           |
-| Mutants, top (sign-off draw)             | 26 of 30, 14 of 20  | 27 of 30, 17 of 20                    | bench before 4a73226     |
-| Mutants, partition (sign-off draw)       | 26 of 30, 14 of 20  | 30 of 30, 20 of 20                    | bench before 4a73226     |
-| Coverage, lines and branches             | 90 %                | passed                                | 3a1513c                  |
+| Mutants, top (sign-off draw)             | 26 of 30, 14 of 20  | 27 of 30, 17 of 20                    | CI rehearsal, 6330e03    |
+| Mutants, partition (sign-off draw)       | 26 of 30, 14 of 20  | 30 of 30, 20 of 20                    | CI rehearsal, 6330e03    |
+| Coverage, lines and branches, top        | 90 %                | 98.4 % lines, 98.0 % branches         | coverage run, 6330e03    |
+| Coverage, lines and branches, partition  | 90 %                | 100 % lines, 100 % branches           | coverage run, 6330e03    |
 | Protocol models (`make model`)           | no error            | both pass, 2.6 M and 16 k states      | 440c3d5                  |
 
-The mutant figures were measured before the region reset stages (commit
-4a73226); CI draws them again on every landing. Routing, the clock trees,
+CI draws the mutants again on every landing. Routing, the clock trees,
 hold at FF, power, IR drop, DRC, LVS and the hand-off views have not been
 run.
 

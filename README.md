@@ -27,7 +27,7 @@ and placed at 909 ps with positive setup slack at SS. Clock trees, routing,
 GDS and a whole sign-off run are the next work, as are the kit-update ECO
 and the hand-off views. The RTL is not frozen. No item is listed in
 `signoff/pending` or `tb/pending`, because every check that CI runs passes;
-the checks that have not run yet are those named above.
+the checks that have not run yet are named under the table below.
 
 ## Targets and results
 

@@ -3,6 +3,7 @@
 # ============================================================================
 yosys -import
 source flow/common/kit.tcl
+source flow/common/synth.tcl
 source flow/top/settings.tcl
 
 file mkdir $build_dir/reports
@@ -44,23 +45,7 @@ synth -top $design -flatten -run :fine
 # ----------------------------------------------------------------------------
 # Clock gates from load enables
 # ----------------------------------------------------------------------------
-# The gate's test enable is tied to scan_en, so that shift reaches every
-# gated flop.
-set gate_min_flops 4
-clockgate -pos $gate_cell ENA:CLK:GCLK -min_net_size $gate_min_flops
-
-tee -q -o $build_dir/reports/synth_gates.txt select -list t:$gate_cell
-set handle [open $build_dir/reports/synth_gates.txt]
-set gate_names [split [string trim [read $handle]] "\n"]
-close $handle
-set gate_count 0
-foreach name $gate_names {
-  if {[string match {*$clockgate*} $name]} {
-    connect -port [string range $name [string length $design/] end] SE scan_en
-    incr gate_count
-  }
-}
-puts "Test enable tied to scan_en on $gate_count inferred clock gates"
+insert_clock_gates $design $gate_cell $build_dir/reports/synth_gates.txt
 
 # ----------------------------------------------------------------------------
 # Fine mapping, flops and logic
@@ -81,12 +66,8 @@ dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
 set abc_delay 600
-set abc_load  3.898
 set constraint_file $build_dir/abc.constr
-set handle [open $constraint_file w]
-puts $handle "set_driving_cell $buffer_cell"
-puts $handle "set_load $abc_load"
-close $handle
+write_abc_constraints $constraint_file $buffer_cell
 
 set liberty_args {}
 foreach lib $logic_libs {
@@ -97,18 +78,11 @@ foreach lib $logic_libs {
 abc -D $abc_delay {*}$liberty_args {*}$dont_use_args -constr $constraint_file
 
 # ----------------------------------------------------------------------------
-# Netlist clean-up
+# Netlist clean-up and output
 # ----------------------------------------------------------------------------
-setundef -zero
-opt_clean -purge
-hilomap -singleton -hicell $tie_hi_cell H -locell $tie_lo_cell L
-splitnets
-insbuf -buf $buffer_cell A Y
-opt_clean -purge
-check -assert
+write_clean_netlist $build_dir/1_synth.v $buffer_cell $tie_hi_cell $tie_lo_cell
 
 # ----------------------------------------------------------------------------
-# Netlist and statistics
+# Statistics
 # ----------------------------------------------------------------------------
-write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
 tee -q -o $build_dir/reports/synth_stat.txt stat {*}$liberty_args -liberty $seq_lib

@@ -7,24 +7,10 @@ module acl_part_syndrome (
   output logic         parity
 );
 
-  // Code positions
-  function automatic int data_position(int index);
-    int count;
-    data_position = 0;
-    count = 0;
-    for (int position = 3; position < 128; position++) begin
-      if ((position & (position - 1)) != 0) begin
-        if (count == index)
-          data_position = position;
-        count++;
-      end
-    end
-  endfunction
-
   function automatic logic [119:0] cover_mask(int check);
     cover_mask = '0;
     for (int index = 0; index < 120; index++)
-      cover_mask[index] = ((data_position(index) >> check) & 1) != 0;
+      cover_mask[index] = ((acl_pkg::data_position(index) >> check) & 1) != 0;
   endfunction
 
   // Check sums

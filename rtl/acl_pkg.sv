@@ -38,4 +38,18 @@ package acl_pkg;
   localparam logic [2:0] OP_RETIRE = 3'd4;
   localparam logic [2:0] OP_FOLD   = 3'd5;
 
+  // SEC-DED code position of a data bit
+  function automatic int data_position(int index);
+    int count;
+    data_position = 0;
+    count = 0;
+    for (int position = 3; position < 128; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (count == index)
+          data_position = position;
+        count++;
+      end
+    end
+  endfunction
+
 endpackage

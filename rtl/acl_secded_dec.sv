@@ -10,25 +10,11 @@ module acl_secded_dec (
   output logic         uncorrectable
 );
 
-  // Code positions
-  function automatic int data_position(int index);
-    int count;
-    data_position = 0;
-    count = 0;
-    for (int position = 3; position < 128; position++) begin
-      if ((position & (position - 1)) != 0) begin
-        if (count == index)
-          data_position = position;
-        count++;
-      end
-    end
-  endfunction
-
   // Single-bit correction
   // The flip is not qualified by the parity, to keep it off the data path. It
   // only differs when the word is uncorrectable, and then the data is unused.
   for (genvar index = 0; index < 120; index++) begin : g_correct
-    localparam logic [6:0] POSITION = 7'(data_position(index));
+    localparam logic [6:0] POSITION = 7'(acl_pkg::data_position(index));
     assign data[index] = raw_data[index] ^ (syndrome == POSITION);
   end
 

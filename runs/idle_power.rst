@@ -55,7 +55,18 @@ during a run. The check fails on a missing database, tool or Liberty cell
 (taps and fillers aside), a bench run that does not pass, an idle window
 that the dump does not cover, a tool error, or more than 2% of the
 standard-cell pins of any report without simulated activity. It passes when the partition and the whole block are each at or
-below 15%. The block is the top plus eight times level 0.
+below 15%, and no clock gate of either level passes a clock edge in the
+idle window. The block is the top plus eight times level 0.
+
+The second rule follows the specification's reason for the limit: the
+limit needs clock gates near the root of each partition and the spine, and
+with no keys or updates every gate of the design has nothing to clock. The
+export script lists every ``ICG*`` instance of each database with the net
+on its ``GCLK`` pin, and the verdict requires a transition density of zero
+on each of those nets over the idle window. A gate missing from the
+activity, an unparsed activity line or a database with no clock gate fails
+the check. The rule was added after the root gate held open had been
+missed on the placed partition (planted faults, below).
 
 Results
 =======
@@ -176,8 +187,9 @@ Planted faults
 Each fault is applied by ``scripts/idle_power_export.tcl`` to its own copy of
 the partition database before the netlist is written, and
 ``tests/faults/idle_power_fault.sh NAME`` passes only when the check fails on
-its verdict with the partition above 15%. ``make idle-power-fault`` runs
-``idle_gates_on``.
+its verdict, with the partition above 15% or a clock gate of the partition
+open in the idle window (before the second rule, only the first counted).
+``make idle-power-fault`` runs ``idle_gates_on``.
 
 =====================  ==============================  ========  =========  ======  ======
 Fault                  Change                          Database  Partition  Block   Result
@@ -187,14 +199,20 @@ Fault                  Change                          Database  Partition  Bloc
                        high
 ``idle_gates_on``      all eight gate enables tied     clock     80.01%     75.12%  caught
                        high                            tree
+``idle_root_gate_on``  root gate enable tied high      routed    53.53%     49.81%  caught
+``idle_gates_on``      all eight gate enables tied     routed    79.24%     74.24%  caught
+                       high
 =====================  ==============================  ========  =========  ======  ======
+
+On the routed databases both rules fail: the share over the limit and the
+gates open in the idle window.
 
 With the root gate forced open, the partition's idle power rose from
 0.031 mW to 0.297 mW (the root gate itself 47.4 uW, and the flops and gates
 on the gated clock), but the seven stage gates below it stay closed in idle,
-so the data flops see no edge and the check passes. That fault stays listed
-as missed: the limit cannot show a root gate stuck open while the stage
-gates work. With every gate forced open after the clock tree, all 3,566
+so the data flops see no edge and the check passed. On a placed database
+the limit alone does not show a root gate stuck open while the stage gates
+work, so the second rule was added. With every gate forced open after the clock tree, all 3,566
 flops are clocked on every idle edge (5.02 mW) and the check fails with::
 
   IDLE POWER FAIL: partition 80.01%, block 75.12% (top alone 12.94%)
@@ -206,6 +224,38 @@ read the same placed partition as the first clean run, and the first
 ``idle_gates_on`` run the placed partition of a later flow run (sha1
 abbee5e9f5fd). Both used the report script of commit 566bb75, which differs
 from the current one only in how the memory's output arcs are copied.
+
+Clock gates closed in idle
+--------------------------
+
+The two routed rows were run after run top_15, with the scripts of this
+record's last change, on the signed-off databases of run top_15 (partition
+``6_final.odb`` sha1 1fd12bf7be39, top ``6_final.odb`` sha1 5107f1dc3298).
+On the clean databases ``make idle-power`` passes with the same figures as
+before and every gate closed::
+
+  Clock gates passing edges in the idle window (each must pass none):
+    partition 0 of 8
+    top       0 of 10
+  IDLE POWER PASS: partition 2.86%, block 4.85% (top alone 17.20%), gates open in idle 0 partition, 0 top
+
+With the root gate's enable tied high in the routed partition, the gate
+passes 2,200 edges per microsecond (every edge of the 1.1 GHz clock), and
+1,835 of the 3,566 flops, those on the gated clock with no load-enable gate
+of their own, are clocked on every idle edge. The partition's idle power
+rises to 53.53% of full load, so on the routed database the first rule also
+catches the fault that it missed on the placed one, where the clocks were
+ideal and the tree below the root gate had no buffers to count::
+
+  partition 1 of 8
+    u_root_gate.u_clock_gate.u_icg               gated_clk                   2200.2 edges/us
+  IDLE POWER FAIL: partition 53.53%, block 49.81% (top alone 17.20%), gates open in idle 1 partition, 0 top
+
+With all eight enables tied high, all eight gates of the partition pass
+every edge and the partition idles at 79.24% of full load (80.01% after
+the clock tree). The clean run took 303 seconds with the simulator already
+built, and each fault run 8 to 11 minutes with a new simulator build, with
+the other work of the machine beside it.
 
 Not checked
 ===========

@@ -42,4 +42,24 @@ foreach inst [$block getInsts] {
 }
 close $cells
 close $macros
-puts "exported [llength [$block getInsts]] instances of [dict size $seen] masters"
+
+# Clock gates with their gated clock nets: with no keys or updates every
+# gate of the design is closed, so the verdict needs these nets quiet
+set gates [open $out_dir/gates.txt w]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+    error "clock gate [$inst getName] has no gated clock net"
+  }
+  puts $gates "[$inst getName] [[$gclk getNet] getName]"
+  incr gate_count
+}
+close $gates
+if {$gate_count == 0} {
+  error "no clock gate (ICG*) in $source_odb"
+}
+puts "exported [llength [$block getInsts]] instances of [dict size $seen] masters, $gate_count clock gates"

@@ -45,6 +45,32 @@ def load(out, level, run, unannotated_limit_pct):
             "clock_pins": counts["CLOCK_PINS"]}
 
 
+def idle_gates(out, level):
+    """Clock gates of a level whose gated clock has edges in the idle window."""
+    try:
+        gates = [line.split() for line in open(f"{out}/{level}/gates.txt") if line.strip()]
+    except OSError:
+        fail(f"{level}: no clock gate list {out}/{level}/gates.txt")
+    if not gates or any(len(words) != 2 for words in gates):
+        fail(f"{level}: empty or unreadable clock gate list {out}/{level}/gates.txt")
+    activity = {}
+    pattern = re.compile(r"^set \{activity\((.*)\)\} \{(\S+) (\S+)\}$")
+    for line in open(f"{out}/{level}/idle.activity.tcl"):
+        if line.startswith("#") or not line.strip():
+            continue
+        found = pattern.match(line.rstrip("\n"))
+        if not found:
+            fail(f"{level}: unparsed activity line {line.strip()!r}")
+        activity[found[1]] = (float(found[2]), float(found[3]))
+    open_gates = []
+    for instance, net in gates:
+        if net not in activity:
+            fail(f"{level}: no idle activity for {net}, the gated clock of {instance}")
+        if activity[net][0] > 0:
+            open_gates.append((instance, net, activity[net][0]))
+    return len(gates), open_gates
+
+
 def total(data, key="total_w", group=None):
     return sum(row[key] for row in data["rows"] if group is None or row["group"] == group)
 
@@ -119,13 +145,28 @@ def main():
         for row in sorted(idle["rows"], key=lambda row: -row["total_w"])[:8]:
             say(f"    {row['instance']:44s} {row['cell']:24s} {row['total_w'] * 1e6:8.2f} uW")
 
-    passed = ratios["part"] <= args.limit_pct and ratios["block"] <= args.limit_pct
+    # Every clock gate closed: a root gate held open costs less than the
+    # limit while the stage gates below it work, so the ratio alone misses it
+    say("")
+    say("Clock gates passing edges in the idle window (each must pass none):")
+    open_count = {}
+    for level in ("part", "top"):
+        count, open_gates = idle_gates(args.out, level)
+        open_count[level] = len(open_gates)
+        say(f"  {'partition' if level == 'part' else 'top':10s}{len(open_gates)} of {count}")
+        for instance, net, density in open_gates:
+            say(f"    {instance:44s} {net:24s} {density / 1e6:9.1f} edges/us")
+
+    passed = (ratios["part"] <= args.limit_pct and ratios["block"] <= args.limit_pct
+              and not open_count["part"] and not open_count["top"])
     say("")
     say(f"The other levels were simulated as RTL; the block figure counts level {args.level} eight times.")
     say(f"Time taken: {args.seconds} s")
-    say(f"Limit: idle at most {args.limit_pct:g}% of full load, for the partition and the block")
+    say(f"Limit: idle at most {args.limit_pct:g}% of full load, for the partition and the block; "
+        f"no clock gate open in idle")
     say(f"IDLE POWER {'PASS' if passed else 'FAIL'}: partition {ratios['part']:.2f}%, "
-        f"block {ratios['block']:.2f}% (top alone {ratios['top']:.2f}%)")
+        f"block {ratios['block']:.2f}% (top alone {ratios['top']:.2f}%), "
+        f"gates open in idle {open_count['part']} partition, {open_count['top']} top")
     text = "\n".join(lines)
     print(text)
     open(f"{args.out}/summary.txt", "w").write(text + "\n")

@@ -3,8 +3,9 @@
 # idle_power_fault.sh : idle power check against forced clock gates
 # ============================================================================
 # Passes only when the idle power check fails on its verdict, with the
-# partition's idle share above the limit. The fault is named by its file
-# under tests/faults (default idle_gates_on).
+# partition's idle share above the limit or a clock gate of the partition
+# open in the idle window. The fault is named by its file under tests/faults
+# (default idle_gates_on).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -18,8 +19,10 @@ status=$?
 tail -n 4 "$log"
 
 verdict=$(grep '^IDLE POWER' "$log" | tail -n 1)
-if [[ $status -ne 0 && $verdict =~ ^IDLE\ POWER\ FAIL:\ partition\ ([0-9.]+)% ]] &&
-   awk -v share="${BASH_REMATCH[1]}" 'BEGIN { exit !(share > 15) }'; then
+pattern='^IDLE POWER FAIL: partition ([0-9.]+)%, .*, gates open in idle ([0-9]+) partition'
+if [[ $status -ne 0 && $verdict =~ $pattern ]] &&
+   awk -v share="${BASH_REMATCH[1]}" -v gates="${BASH_REMATCH[2]}" \
+     'BEGIN { exit !(share > 15 || gates > 0) }'; then
   echo "FAULT CAUGHT: $fault"
   exit 0
 fi

@@ -17,6 +17,7 @@ include flow/common/kit.mk
 include flow/part/part.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and checks outside the flow

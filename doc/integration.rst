@@ -5,7 +5,7 @@ ACL Tree-Walk Engine: Integration Notes
 1. Block
 ========
 
-``acl_top`` is a hard block of about 585 x 295 um on ASAP7, one for each of
+``acl_top`` is a hard block of 577.80 x 289.44 um on ASAP7, one for each of
 the eight ingress pipes. It contains eight hardened ``acl_part`` partitions
 and 32 ``fakeram_256x128`` macros. Its ports, registers and behaviour are
 given in *ACL Tree-Walk Engine: Ports, Registers and Behaviour*, and its
@@ -21,30 +21,33 @@ between levels 5 and 6. The parser abuts the west edge.
 2. Hand-off Views
 =================
 
-The views are built by the Makefile from a clean checkout and the installed
-tools. The partition's LEF and Liberty are built for the top flow today, and
-the hand-off target for the whole set is still open (section 8). The views
-are listed below for each level, because the partition is delivered with
-the top for the chip's own hierarchical checks.
+The views are built by ``make handoff`` from the routed databases of both
+levels, after the make targets have brought each level to GDS, and are read
+back before they pass (*Hand-off views of both routed levels*, in the run
+records). The views are listed below for each level, because the partition
+is delivered with the top for the chip's own hierarchical checks.
 
 .. table:: Hand-off views
 
    ==========  ======================  =============================================
    View        Levels                  Content
    ==========  ======================  =============================================
-   GDS         ``acl_top``             merged layout with the partitions, the node
-                                       memory left as an abstract because the kit
+   GDS         ``acl_top``,            merged layout with the partitions, the node
+               ``acl_part``            memory left as an abstract because the kit
                                        has no layout of it
    LEF         ``acl_top``,            abstract with pins, obstructions and
                ``acl_part``            supply pins
-   Liberty     ``acl_top``,            timing model, SS 0.63 V 100 C and FF, for
-               ``acl_part``            each mode
+   Liberty     ``acl_top``,            timing model of each mode (``func``,
+               ``acl_part``            ``shift``) at the slow, typical and fast
+                                       corners, without a port driver
    netlist     ``acl_top``,            Verilog gate netlist after the final stage,
                ``acl_part``            with scan chains stitched
-   SPEF        ``acl_top``,            extracted parasitics, one file for each
-               ``acl_part``            corner
-   SDC         ``acl_top``,            one set for each mode (``func``, ``shift``),
-               ``acl_part``            selected by ``SIGNOFF_MODE``
+   SPEF        ``acl_top``,            extracted parasitics, one file, since the
+               ``acl_part``            kit's extraction rules have one corner
+   SDC         ``acl_top``,            one file for each mode (``func``, ``shift``),
+               ``acl_part``            written by the timer with the clock tree
+                                       built, port budgets at the mean clock
+                                       arrival
    ==========  ======================  =============================================
 
 The node memory has a typical timing view only, so every timing view of the
@@ -121,8 +124,8 @@ outline and connects to each partition's M7 straps. The static IR-drop
 limit of 2.5% per rail within the block is shared as 1.0% inside a
 partition and 1.5% at the top, with 3 mW per node macro, and counts from the
 block's supply pins. The chip's drop up to those pins is outside this
-budget. The grid is fed from bump positions that the top floorplan must
-state. These positions are not fixed yet (section 8).
+budget. The IR-drop check feeds the grid from bump positions that the project
+assumed, since the chip's bump plan is not stated (section 8).
 
 With no keys and no updates and the clocks running, the standard-cell power
 is at most 15% of its value at full load, because each partition and the
@@ -142,20 +145,18 @@ synchronizer first stages are not on any chain.
 8. Open Items
 =============
 
-The block is not signed off. The items below are still open.
+Both levels are signed off on the build of run top_15 (``SIGNOFF PASS
+acl_part`` and ``SIGNOFF PASS acl_top``, every corner and both modes). The
+items below are open.
 
-* The bump positions that feed the M8 and M9 grid are not stated.
-* The outline is 577.80 x 289.44 um from the first synthesis at
-  ``NUM_BOUNDS`` = 12 (top run top_7). The pin positions follow the
-  floorplan script and can move until routing.
-* Clock insertion delays at ``clk`` and ``reg_clk`` are not known before
-  clock-tree synthesis.
-* Each partition's four chains hold 891 or 892 flops (partition run 11).
-  The top's own chains 16 to 19 are not stitched yet, and its flops are
-  not yet swapped to scan flops.
-* Full-load and idle power figures come from the sustained bench run's
-  activity on the routed database.
-* The Makefile has no hand-off target yet for GDS, netlist, SPEF and the
-  block's own LEF and Liberty.
-* Sign-off at partition and top, the kit-update ECO and its sign-off are
-  still to run, so no view above is final.
+* The IR-drop check feeds the M9 grid from bump positions that the project
+  assumed (``scripts/bumps.py``, one bump per rail on a 43.2 um grid);
+  the chip's real bump plan is not stated.
+* Across the partition boundary, the difference in clock arrival exceeds
+  the 158 ps that the partition's port budgets allow on 12 pins at SS
+  (worst 189.5 ps), while flat timing of the same paths passes.
+* The top's clock trunk has one repeater with no load
+  (``part_clock_east_3``, found by the hand-off read-back), which switches
+  in idle; it is to be removed when the top is next rebuilt.
+* The kit-update ECO and its sign-off are still to run. The views are then
+  rebuilt from the ECO database.

@@ -34,16 +34,22 @@ passes (setup +5.02 ps at SS, hold +5.18 ps at FF over all eight copies),
 the IR drop of top and partition added per rail, the level targets, idle
 power and scan shift through every chain pass, and the clock tree across
 the hierarchy misses its 158 ps boundary budget on 12 pins at SS (worst
-189.5 ps), while flat timing of those paths passes. That miss, and a
-planted fault that the idle-power check does not catch, stand in
-`signoff/pending` with their figures.
+189.5 ps), while flat timing of those paths passes. That miss stands in
+`signoff/pending` with its figure. The idle-power check also requires
+every clock gate to pass no edge in the idle window, and so catches a
+partition root gate held open, which the ratio alone had missed on the
+placed partition (`runs/idle_power.rst`).
 
 `make signoff` (every level to GDS, both sign-off runs and the own checks)
 has not yet been run from a clean checkout. Run top_15 was built in an
 emptied build folder by the make targets in turn, with the top's stages
 from the global route on made again where their scripts changed during the
-run; its record gives them. The kit-update ECO and the hand-off views are
-not done.
+run; its record gives them. `make handoff` writes the hand-off views of
+both levels (GDS, LEF, Liberty of both modes at three corners, netlist,
+SPEF, SDC of both modes) and reads them back; on run top_15's build they
+time at the sign-off figures (`runs/handoff.rst`). The read-back found one
+clock repeater of the top with no load (`part_clock_east_3`), listed there
+as a weakness. The kit-update ECO is not done.
 
 **RTL freeze.** The RTL is frozen at commit 3f82d9c, the RTL that both
 signed-off levels were built from. A later change to `rtl/` needs a reason
@@ -135,6 +141,7 @@ Other entry points: `make part-final` (partition to GDS), `make
 part-views`, `make top-pre` (the top to its repair before the detailed
 route), `make top-route`, `make top-gds` (the top through its ECO stages
 to GDS, the partitions merged), `make model`, the own checks `make
-scan-shift idle-power flat-timing clock-tree ir-total level-targets`, and
-`make signoff`, which runs every level to GDS, both sign-off runs and the
+scan-shift idle-power flat-timing clock-tree ir-total level-targets`,
+`make handoff` (the hand-off views of both levels, read back; `make
+handoff-fault` damages copies of them), and `make signoff`, which runs every level to GDS, both sign-off runs and the
 own checks (`scripts/signoff_all.sh`), and takes hours.

@@ -61,3 +61,18 @@ idle-power-fault:
 	tests/faults/idle_power_fault.sh
 
 HELP_TARGETS += idle-power idle-power-fault
+
+# ----------------------------------------------------------------------------
+# Hub and root-gate invariants over the bench runs
+# ----------------------------------------------------------------------------
+.PHONY: gate-probe gate-probe-fault
+gate-probe:
+	tests/probe/gate_invariants.sh
+
+# Caught only when the probe fails on an invariant, not on its build
+gate-probe-fault:
+	@mkdir -p build/probe
+	PROBE_EXTRA=tests/faults/probe_near_busy.sv tests/probe/gate_invariants.sh > build/probe/fault.log 2>&1; \
+	  tail -n 2 build/probe/fault.log; grep -q '^PROBE FAIL: an invariant broke' build/probe/fault.log
+
+HELP_TARGETS += gate-probe gate-probe-fault

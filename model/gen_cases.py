@@ -47,6 +47,7 @@ FLAG_ABANDON = 0x02
 FLAG_AT_RAISE = 0x04
 FLAG_SHOW = 0x08
 FLAG_SCAN = 0x10
+FLAG_TIMED = 0x20
 FLAG_AT_SLOT = 0x40
 
 UNKNOWN_RESULT = 0xFFFFFFFF
@@ -257,14 +258,14 @@ class Program:
         self.load_wdata(d)
         self.wr(m.REG_COMMAND, m.command_word(m.OP_WRITE, level, addr))
 
-    def read_node(self, level, addr, check=True):
-        self.wr(m.REG_COMMAND, m.command_word(m.OP_READ, level, addr))
+    def read_node(self, level, addr, check=True, flags=0):
+        self.wr(m.REG_COMMAND, m.command_word(m.OP_READ, level, addr), flags)
         if check:
             for n in range(8):
                 self.rd(m.REG_RDATA + n)
 
-    def alloc(self, level, size):
-        self.wr(m.REG_COMMAND, m.command_word(m.OP_ALLOC, level, 0, size))
+    def alloc(self, level, size, flags=0):
+        self.wr(m.REG_COMMAND, m.command_word(m.OP_ALLOC, level, 0, size), flags)
         base = None if self.engine.alloc_reg >> 31 else self.engine.alloc_reg
         if base is None:
             self.rd(m.REG_ALLOC, 0x80000000, 0x80000000)
@@ -1474,6 +1475,22 @@ def run_fields(nb, seed):
             leaf=1, rule=0x0F00 | level, bounds=pass_bounds))
         prog.keys_batch(2 * per_slot, per_slot)
         prog.corr()
+
+        # The next ALLOC of level 2 clears the node that the slot 2 keys
+        # read, in the cycle in which one of them is at stage A there. The
+        # timed READ before it fixes that cycle for the bench.
+        if level == 1:
+            target = prog.engine.copy().alloc(level + 1, 0)
+            prog.write_node(level + 1, target, m.pack_node(
+                leaf=1, rule=0x0E00 | target, bounds=pass_bounds))
+            prog.write_node(level, block + 2, m.pack_node(
+                leaf=0, field_a=0, field_b=19, split=0, child_base=target,
+                bounds=pass_bounds))
+            prog.stream_on(2 * per_slot, per_slot)
+            prog.read_node(level + 1, target, check=False, flags=FLAG_TIMED)
+            assert prog.alloc(level + 1, 0, flags=FLAG_TIMED) == target
+            assert prog.ops[-2][1] & FLAG_PHASE
+            prog.stream_off()
 
     # Level 0: every probe is a root of its own
     leaves = leaf_block(1)

@@ -31,6 +31,7 @@ module acl_tb;
   localparam logic [7:0] FLAG_AT_RAISE = 8'h04;
   localparam logic [7:0] FLAG_SHOW     = 8'h08;
   localparam logic [7:0] FLAG_SCAN     = 8'h10;
+  localparam logic [7:0] FLAG_TIMED    = 8'h20;
   localparam logic [7:0] FLAG_AT_SLOT  = 8'h40;
 
   localparam int LATENCY     = 36;
@@ -41,6 +42,7 @@ module acl_tb;
   localparam int MAX_EXP     = 65536;
   localparam int MAX_OPS     = 16384;
   localparam int REG_COMMAND = 3;
+  localparam int OP_CMD_ALLOC = 3;
   localparam int REG_CORR    = 5;
 
   // ==========================================================================
@@ -176,6 +178,19 @@ module acl_tb;
 
   bit  checks_on     = 1'b0;
   bit  reg_checks_on = 1'b0;
+
+  // Timed commands. A timed WRITE or READ measures the cycles from the
+  // capture of its request to the hub command register, which is one cycle
+  // before its key_ready drop. A timed ALLOC after it splits the key stream
+  // at the first key whose stage A meets the cleared block.
+  bit     timed_probe;
+  bit     timed_known;
+  longint timed_capture;
+  longint timed_offset;
+  bit     split_on;
+  bit     split_hit;
+  longint split_cycle;
+  int     split_phase;
 
   // ==========================================================================
   // Key side (everything on the falling edge of clk)
@@ -372,6 +387,11 @@ module acl_tb;
         if (slot_owed > 0) begin
           slot_owed--;
           crst_at_slot = 1'b0;
+          if (timed_probe) begin
+            timed_offset = cycle - 1 - timed_capture;
+            timed_known  = 1'b1;
+            timed_probe  = 1'b0;
+          end
           if (window_on)
             window_slots++;
         end else if (slot_allow > 0) begin
@@ -413,6 +433,14 @@ module acl_tb;
       head.index = cur_index;
       head.lo    = phase_lo;
       head.hi    = phase_hi;
+      if (split_on) begin
+        if (cycle < split_cycle)
+          head.hi = split_phase - 1;
+        else
+          head.lo = split_phase;
+        if (cycle == split_cycle)
+          split_hit = 1'b1;
+      end
       pending_q.push_back(head);
       seq++;
       cur_valid = 1'b0;
@@ -432,6 +460,18 @@ module acl_tb;
 
   always @(posedge reg_clk)
     req_at_posedge <= reg_req;
+
+  // Cycle of the first clk rising edge after the reg_clk edge that takes a
+  // request raised now. A request within 5% of a clk period of that edge is
+  // not safe to time.
+  function automatic longint capture_cycle(output bit safe);
+    real position;
+    real fraction;
+    position = ($realtime + reg_period_ns / 2.0) / period_ns - 0.5;
+    fraction = position - $floor(position);
+    safe     = fraction > 0.05 && fraction < 0.95;
+    return longint'($floor(position)) + 1;
+  endfunction
 
   // Register-port reset pin and port checks
   always @(negedge reg_clk) begin
@@ -485,9 +525,13 @@ module acl_tb;
   task automatic reg_access(input bit write, input logic [15:0] addr,
                             input logic [31:0] data, input bit phase,
                             input bit may_abandon, output logic [31:0] rdata,
-                            output bit abandoned);
-    bit node_op;
-    int waited;
+                            output bit abandoned, input bit timed = 1'b0);
+    bit     node_op;
+    bit     safe;
+    int     waited;
+    int     level;
+    longint capture;
+    longint clear_cycle;
     abandoned = 1'b0;
     rdata     = 32'h0;
     if ($realtime != idle_edge_time)
@@ -496,6 +540,13 @@ module acl_tb;
       @(negedge reg_clk);
 
     node_op = write && addr == 16'(REG_COMMAND) && (data[2:0] == 3'd1 || data[2:0] == 3'd2);
+    if (timed) begin
+      capture = capture_cycle(safe);
+      while (!safe) begin
+        @(negedge reg_clk);
+        capture = capture_cycle(safe);
+      end
+    end
     reg_write    = write;
     reg_addr     = addr;
     reg_wdata    = data;
@@ -507,6 +558,31 @@ module acl_tb;
     if (node_op) begin
       slot_owed++;
       node_op_open = 1'b1;
+    end
+
+    // Timed command
+    if (timed && node_op) begin
+      timed_probe   = 1'b1;
+      timed_capture = capture;
+    end else if (timed) begin
+      level = int'(data[5:3]);
+      if (!write || addr != 16'(REG_COMMAND) || data[2:0] != 3'(OP_CMD_ALLOC) ||
+          !timed_known || !phase)
+        fail("timed access is not an ALLOC that opens a phase after a timed WRITE or READ");
+
+      // A near level holds the command two cycles after the hub register and
+      // a far level three, and the two-cycle search clears the block at the
+      // edge that ends the second cycle after that. Stage A of level L is
+      // 3 + 4L cycles after acceptance, one more behind the turn.
+      clear_cycle = capture + timed_offset + 4;
+      if (level == 0 || level == 3 || level == 4 || level == 7)
+        clear_cycle++;
+      split_cycle = clear_cycle - 3 - 4 * level - (level >= 4 ? 1 : 0);
+      split_phase = phase_hi;
+      split_hit   = 1'b0;
+      split_on    = 1'b1;
+      if (split_cycle <= cycle + 1)
+        fail("timed ALLOC clears its block before the split can be set");
     end
 
     waited = 0;
@@ -535,6 +611,11 @@ module acl_tb;
     end else begin
       rdata = reg_rdata;
       reg_req = 1'b0;
+      if (split_on) begin
+        if (!split_hit)
+          fail("no key accepted in the cycle that meets the timed ALLOC's clear");
+        split_on = 1'b0;
+      end
       if (phase)
         phase_lo++;
       if (node_op && slot_owed != 0)
@@ -664,7 +745,8 @@ module acl_tb;
         OP_WR: begin
           if (flags & FLAG_AT_RAISE) fail("bad op flags");
           reg_access(1'b1, addr, data, (flags & FLAG_PHASE) != 0,
-                     (flags & FLAG_ABANDON) != 0, rdata, abandoned);
+                     (flags & FLAG_ABANDON) != 0, rdata, abandoned,
+                     (flags & FLAG_TIMED) != 0);
         end
 
         OP_RD: begin
@@ -832,6 +914,14 @@ module acl_tb;
     slot_owed      = 0;
     slot_allow     = 0;
     node_op_open   = 1'b0;
+    timed_probe    = 1'b0;
+    timed_known    = 1'b0;
+    timed_capture  = 0;
+    timed_offset   = 0;
+    split_on       = 1'b0;
+    split_hit      = 1'b0;
+    split_cycle    = 0;
+    split_phase    = 0;
     crst_pending   = 1'b0;
     crst_at_raise  = 1'b0;
     crst_at_slot   = 1'b0;

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# ============================================================================
+# gate_invariants.sh : every bench run with the gate invariants bound in
+# ============================================================================
+# Passes when no run has a near pair busy alone, a node command with another
+# level than its write data, or a load enable below a closed root gate.
+# PROBE_EXTRA names an extra source, for a planted fault.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+fail() {
+  echo "PROBE FAIL: $*"
+  exit 1
+}
+
+out=build/probe
+mkdir -p "$out"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/acl_top.json"))["files"]))')
+runs=$(python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("designs/acl_top.json"))["bench"]["plusargs"]))')
+[[ -n $runs ]] || fail "no bench runs in designs/acl_top.json"
+
+rm -rf "$out/obj"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module acl_tb -Mdir "$out/obj" -o sim -j 2 --build-jobs 2 \
+  $rtl tb/models/fakeram_256x128.sv tb/models/icg_cell.v tb/acl_tb.sv \
+  tests/probe/gate_invariants.sv ${PROBE_EXTRA:-} > "$out/build.log" 2>&1 \
+  || fail "simulator build, see $out/build.log"
+
+failed=0
+for run in $runs; do
+  log=$out/$run.log
+  timeout 300 "$out/obj/sim" +test=$run +period_ns=0.909 > "$log" 2>&1
+  grep -q '^BENCH PASS' "$log" || fail "bench run $run did not pass, see $log"
+  line=$(grep '^PROBE near busy' "$log") || fail "run $run printed no probe counts, see $log"
+  echo "$run: ${line#PROBE }"
+  read -r alone mismatch load < <(echo "$line" |
+    sed -E 's/.*alone ([0-9]+),.*level mismatch ([0-9]+),.*with a load ([0-9]+),.*/\1 \2 \3/')
+  [[ $alone =~ ^[0-9]+$ && $mismatch =~ ^[0-9]+$ && $load =~ ^[0-9]+$ ]] || fail "unparsed probe line in $log"
+  (( alone + mismatch + load == 0 )) || failed=1
+done
+(( failed == 0 )) || fail "an invariant broke, see the runs above"
+echo "PROBE PASS: $(echo $runs | wc -w) runs"

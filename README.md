@@ -84,16 +84,19 @@ means that no run has measured it.
 | Partition power, workload (TT)           | -                   | 23.2 mW, memories 17.6 mW                   | part run 16, 30a7265           |
 | Partition cells (plan 22,000)            | estimate            | 19,090 synthesized, 26,158 placed and routed | part run 16, 30a7265          |
 | Top cells (plan 12,000)                  | estimate            | 12,064 synthesized, 21,484 placed and routed | top_15, 7a24de4            |
-| Mutants, partition (sign-off draw)       | 26 of 30, 14 of 20  | 30 of 30, 20 of 20                          | partition sign-off, a1e90ec    |
-| Coverage, lines and branches, partition  | 90 %                | 100 % lines, 100 % branches                 | partition sign-off, a1e90ec    |
-| Mutants, top (sign-off draw)             | 26 of 30, 14 of 20  | 27 of 30, 17 of 20                          | CI rehearsal, 730b94b          |
-| Coverage, lines and branches, top        | 90 %                | 98.4 % lines, 98.0 % branches               | CI rehearsal, 730b94b          |
+| Mutants, partition (sign-off draw)       | 26 of 30, 14 of 20  | 29 of 30, 20 of 20                          | CI rehearsal, 023c65d          |
+| Coverage, lines and branches, partition  | 90 %                | 100 % lines, 100 % branches                 | CI rehearsal, 023c65d          |
+| Mutants, top (sign-off draw)             | 26 of 30, 14 of 20  | 27 of 30, 18 of 20                          | CI rehearsal, 023c65d          |
+| Coverage, lines and branches, top        | 90 %                | 98.4 % lines, 98.0 % branches               | CI rehearsal, 023c65d          |
 | Scan shift, every chain                  | all pass            | 4 partition and 20 top chains pass, routed  | top_15, 7a24de4                |
 | Protocol models (`make model`)           | no error            | both pass, 2.6 M and 16 k states            | 440c3d5                        |
 
-The mutant and coverage figures of the partition are from the sign-off
-runs of a1e90ec and later. Flat timing, the clock tree across the
-hierarchy, the IR drop added per rail and the level targets (`make
+The mutant and coverage figures are from the CI rehearsal of 023c65d on a
+clean clone. The survivors and why five of them cannot show at the ports
+are in `runs/bench_1_mutants.rst`. `make gate-probe` checks the invariants
+behind that reasoning over every bench run.
+
+Flat timing, the clock tree across the hierarchy, the IR drop added per rail and the level targets (`make
 flat-timing clock-tree ir-total level-targets`) ran on run top_15's routed
 databases and sign-off outputs; `runs/hier_checks.rst` gives their figures.
 The run records in `runs/` give the details.

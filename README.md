@@ -41,10 +41,12 @@ partition root gate held open, which the ratio alone had missed on the
 placed partition (`runs/idle_power.rst`).
 
 `make signoff` (every level to GDS, both sign-off runs and the own checks)
-has not yet been run from a clean checkout. Run top_15 was built in an
-emptied build folder by the make targets in turn, with the top's stages
-from the global route on made again where their scripts changed during the
-run; its record gives them. `make handoff` writes the hand-off views of
+ran from a clean clone of commit 9ad59b0 in 4 hours 19 minutes at eight
+threads (run clean_1, `runs/clean_1_make_signoff.rst`). Both levels passed
+sign-off again (`SIGNOFF PASS acl_part`, 29 checks; `SIGNOFF PASS
+acl_top`, 31 checks), every own check passed but the listed clock-tree
+miss, and every database came out byte for byte equal to run top_15's.
+`make handoff` writes the hand-off views of
 both levels (GDS, LEF, Liberty of both modes at three corners, netlist,
 SPEF, SDC of both modes) and reads them back; on run top_15's build they
 time at the sign-off figures (`runs/handoff.rst`). The read-back found one

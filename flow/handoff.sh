@@ -17,6 +17,7 @@ fail() {
 }
 
 threads=${NUM_THREADS:-8}
+export NUM_THREADS=$threads
 openroad_run() {
   openroad -no_init -no_splash -threads "$threads" -exit "$@"
 }
@@ -44,7 +45,7 @@ session() {
     wait -n || true
   done
   (
-    env "$@" openroad -no_init -no_splash -threads 1 -exit flow/handoff.tcl > "$logs/$name.log" 2>&1
+    env NUM_THREADS=1 "$@" openroad -no_init -no_splash -threads 1 -exit flow/handoff.tcl > "$logs/$name.log" 2>&1
     echo $? > "$logs/$name.rc"
   ) &
   sessions+=("$name")

@@ -76,9 +76,6 @@ set ::env(SIGNOFF_MODE) $mode
 if {$model} {
   # A timing model leaves the driver to its user: the SDC's port driver
   # would be counted into every input arc, so it is not applied here
-  if {$level eq "part"} {
-    set ::env(SDC_DRIVING_CELL) 0
-  }
   rename set_driving_cell handoff_set_driving_cell
   proc set_driving_cell {args} {}
   read_constraints $sdc_file

@@ -64,3 +64,7 @@ min = 99.9
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 40
+
+[[goal]]
+figure = "die_area_um2"
+max = 167240

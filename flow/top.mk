@@ -70,21 +70,21 @@ $(TOP_BUILD)/route.sum: $(TOP_BUILD)/5_1_pre.odb FORCE
 # ECO stages on the routed top: extraction, shift-mode hold, slew repair and
 # its route, extraction again, flavor swaps
 $(TOP_BUILD)/extract_route.sum: $(TOP_BUILD)/5_route.odb FORCE
-	@$(call update_sum,$(TOP_BUILD)/5_route.odb flow/common/kit.tcl flow/top/settings.tcl flow/top/extract.tcl)
+	@$(call update_sum,$(TOP_BUILD)/5_route.odb flow/common/kit.tcl flow/common/steps.tcl flow/top/settings.tcl flow/top/extract.tcl)
 
 $(TOP_BUILD)/shift.sum: $(TOP_BUILD)/5_route.spef FORCE
 	@$(call update_sum,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
 	  flow/top/procs.tcl flow/top/eco_procs.tcl flow/top/eco_shift.tcl)
 
 $(TOP_BUILD)/extract_shift.sum: $(TOP_BUILD)/5_2_shift.odb FORCE
-	@$(call update_sum,$(TOP_BUILD)/5_2_shift.odb flow/common/kit.tcl flow/top/settings.tcl flow/top/extract.tcl)
+	@$(call update_sum,$(TOP_BUILD)/5_2_shift.odb flow/common/kit.tcl flow/common/steps.tcl flow/top/settings.tcl flow/top/extract.tcl)
 
 $(TOP_BUILD)/eco_route.sum: $(TOP_BUILD)/5_2_shift.spef FORCE
 	@$(call update_sum,$(TOP_BUILD)/5_2_shift.odb $(TOP_BUILD)/5_2_shift.spef $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
 	  flow/top/procs.tcl flow/top/eco_procs.tcl flow/top/eco_route.tcl)
 
 $(TOP_BUILD)/extract_eco.sum: $(TOP_BUILD)/5_2_eco_route.odb FORCE
-	@$(call update_sum,$(TOP_BUILD)/5_2_eco_route.odb flow/common/kit.tcl flow/top/settings.tcl flow/top/extract.tcl)
+	@$(call update_sum,$(TOP_BUILD)/5_2_eco_route.odb flow/common/kit.tcl flow/common/steps.tcl flow/top/settings.tcl flow/top/extract.tcl)
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/5_2_eco_route.spef FORCE
 	@$(call update_sum,$(TOP_BUILD)/5_2_eco_route.odb $(TOP_BUILD)/5_2_eco_route.spef $(VIEW_FILES) \

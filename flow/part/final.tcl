@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/part/settings.tcl
 source flow/common/openroad.tcl
+source flow/common/steps.tcl
 
 read_db $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
@@ -11,14 +12,7 @@ set report_dir $build_dir/reports
 # ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
-# Each flavor's own fill, since a gap takes the implant of its neighbours
-set fill_cells {}
-foreach flavor $vt_flavors {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
+filler_placement [fill_cells]
 global_connect
 check_legal_placement
 

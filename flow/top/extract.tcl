@@ -9,6 +9,7 @@
 # via-enclosure markers on every layer (run top_14).
 source flow/top/settings.tcl
 source flow/common/kit.tcl
+source flow/common/steps.tcl
 
 if {![info exists ::env(EXTRACT_STAGE)]} {
   utl::error FLW 120 "EXTRACT_STAGE is not set"
@@ -16,11 +17,7 @@ if {![info exists ::env(EXTRACT_STAGE)]} {
 set stage $::env(EXTRACT_STAGE)
 read_db $build_dir/$stage.odb
 
-# Via resistances in ohms, as the kit's setRC.tcl gives them, which the
-# plain extraction otherwise reads as zero; sign-off extracts with them
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+set_via_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/$stage.spef

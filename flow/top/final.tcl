@@ -5,6 +5,7 @@ source flow/top/settings.tcl
 set flow_corners {SS FF}
 source flow/common/openroad.tcl
 source flow/top/procs.tcl
+source flow/common/steps.tcl
 
 foreach corner $flow_corners {
   read_liberty -corner $corner $part_libs($corner)
@@ -15,14 +16,7 @@ apply_flow_settings
 # ----------------------------------------------------------------------------
 # Filler and supply
 # ----------------------------------------------------------------------------
-# Each flavor's own fill, since a gap takes the implant of its neighbours
-# and the repairs and the ECO leave RVT and SLVT cells among the LVT ones
-set filler_cells {}
-foreach flavor $vt_flavors {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend filler_cells ${name}_ASAP7_75t_$flavor
-  }
-}
+set filler_cells [fill_cells]
 filler_placement $filler_cells
 check_legal_placement
 global_connect

@@ -433,8 +433,11 @@ The main paths are estimated at SS as listed below.
    epoch loop                                    about 200 ps
    ============================================  ====================================
 
-SLVT cells may make up at most 25% of instances, LVT is unrestricted, flops
-stay LVT, and the kit's stock ban on ``*xp*`` cells stays in place.
+SLVT cells may make up at most 25% of instances, and LVT is unrestricted.
+Flops and latches are LVT, and the ECO may turn one to RVT to slow a hold
+path. None may become SLVT, because the kit update of section 16 withdraws
+the SLVT flops. Clock gates stay LVT, and the kit's stock ban on ``*xp*``
+cells stays in place.
 
 12. Floorplan
 =============

@@ -20,7 +20,8 @@ Script                 Target          Judged
 flat_timing.sh         flat-timing     setup at SS and hold at FF not negative, over all 8 copies
 clock_tree.sh          clock-tree      launch against capture clock on boundary paths, 158 ps
 ir_total.py            ir-total        top drop at the partition pins plus partition drop, 2.5%
-level_targets.sh       level-targets   SLVT share at most 25%, signal layers, M8 and M9 supply
+level_targets.sh       level-targets   SLVT share at most 25%, no SLVT flop or latch, signal
+                                       layers, M8 and M9 supply
 =====================  ==============  ==========================================================
 
 The first two share one OpenSTA session a corner (scripts/hier_sta.tcl),

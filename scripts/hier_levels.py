@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# hier_levels.py : SLVT share and routing layers of both levels
+# hier_levels.py : SLVT share, SLVT flops and routing layers of both levels
 # ============================================================================
 import re
 import sys
@@ -30,13 +30,19 @@ def flavours(records, level):
     left_out = 0
     blocks = {}
     unknown = []
+    sequential = 0
+    slvt_sequential = {}
     for record in records:
         if record[0] != "master":
             continue
-        if len(record) != 4:
+        if len(record) != 5 or record[3] not in ("0", "1"):
             raise Failure(f"{level}: cannot read the line {record}")
-        _, master, kind, number = record
+        _, master, kind, flag, number = record
         number = int(number)
+        if flag == "1" and kind != "BLOCK":
+            sequential += number
+            if master.endswith("_ASAP7_75t_SL"):
+                slvt_sequential[master] = number
         if kind == "BLOCK":
             blocks[master] = blocks.get(master, 0) + number
         elif LEFT_OUT.match(master) or kind in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP"):
@@ -47,7 +53,9 @@ def flavours(records, level):
             unknown.append(master)
     if unknown:
         raise Failure(f"{level}: masters of no known flavour: {', '.join(sorted(unknown)[:5])}")
-    return counted, left_out, blocks
+    if sequential == 0:
+        raise Failure(f"{level}: no instance of a sequential master, so the database carries no Liberty flags")
+    return counted, left_out, blocks, slvt_sequential
 
 
 def share(counted):
@@ -63,8 +71,9 @@ def main():
         counts = {}
         print("SLVT share by instance count (taps, fill and decap left out, macros and partitions not counted)")
         print(f"  {'level':10s} {'SLVT':>7} {'LVT':>7} {'RVT':>7} {'left out':>9} {'SLVT %':>7}")
+        slvt_sequential = {}
         for level in ("part", "top"):
-            counted, left_out, blocks = flavours(levels[level], level)
+            counted, left_out, blocks, slvt_sequential[level] = flavours(levels[level], level)
             counts[level] = (counted, blocks)
             name = {"part": "acl_part", "top": "acl_top"}[level]
             print(f"  {name:10s} {counted['SL']:7d} {counted['L']:7d} {counted['R']:7d} {left_out:9d} {share(counted):7.2f}")
@@ -76,6 +85,15 @@ def main():
         for name, counted in (("acl_part", counts["part"][0]), ("acl_top", counts["top"][0]), ("whole block", whole)):
             if not share(counted) <= SLVT_LIMIT_PCT:
                 problems.append(f"SLVT share of {name} is {share(counted):.2f}%, over {SLVT_LIMIT_PCT:.0f}%")
+
+        print("\nSLVT flops and latches (the kit update withdraws them)")
+        for level in ("part", "top"):
+            name = {"part": "acl_part", "top": "acl_top"}[level]
+            cells = slvt_sequential[level]
+            listed = ", ".join(f"{master} {number}" for master, number in sorted(cells.items()))
+            print(f"  {name:10s} {sum(cells.values())}" + (f" ({listed})" if cells else ""))
+            if cells:
+                problems.append(f"{name} has {sum(cells.values())} SLVT sequential cells")
 
         print("\nsignal routing layers (nets with wires on each layer)")
         for level in ("part", "top"):

@@ -11,10 +11,12 @@ emit design [$block getName]
 # ----------------------------------------------------------------------------
 # Instances by master
 # ----------------------------------------------------------------------------
+# The sequential flag comes from the Liberty of the session that wrote the
+# database
 set count {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  dict incr count "[$master getName]\t[$master getType]"
+  dict incr count "[$master getName]\t[$master getType]\t[$master isSequential]"
 }
 dict for {key number} $count { emit master {*}[split $key \t] $number }
 

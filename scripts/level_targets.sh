@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# level_targets.sh : SLVT share and routing layers per level
+# level_targets.sh : SLVT share, SLVT flops and routing layers per level
 # ============================================================================
 set -uo pipefail
 

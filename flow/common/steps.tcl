@@ -60,7 +60,9 @@ proc keeps_flavor {inst keep_cells keep_instances} {
   return 0
 }
 
-# Instances on the given paths, each with its new master
+# Instances on the given paths, each with its new master. A sequential cell
+# never becomes SLVT, since the kit update withdraws the SLVT flops and
+# latches, but it may move between RVT and LVT.
 proc swap_candidates {paths order keep_cells keep_instances} {
   set candidates [dict create]
   foreach end $paths {
@@ -73,10 +75,15 @@ proc swap_candidates {paths order keep_cells keep_instances} {
       if {[keeps_flavor $inst $keep_cells $keep_instances]} {
         continue
       }
-      set name [[$inst getMaster] getName]
-      if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavor] && [dict exists $order $flavor]} {
-        dict set candidates [$inst getName] [list $inst $stem[dict get $order $flavor]]
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavor] || ![dict exists $order $flavor]} {
+        continue
       }
+      set flavor [dict get $order $flavor]
+      if {$flavor eq "SL" && [$master isSequential]} {
+        continue
+      }
+      dict set candidates [$inst getName] [list $inst $stem$flavor]
     }
   }
   return $candidates

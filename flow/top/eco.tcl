@@ -6,7 +6,8 @@
 # (5_2_eco_route.spef, written by a session of its own, since extraction
 # drops the router's patches from the database in memory). Cells on failing
 # hold paths at FF become slower (SLVT to LVT, LVT to RVT), and cells on
-# failing setup paths at SS faster (RVT to LVT, LVT to SLVT).
+# failing setup paths at SS faster (RVT to LVT, LVT to SLVT, but flops
+# and latches no further than LVT).
 source flow/top/settings.tcl
 set flow_corners {SS FF}
 source flow/common/openroad.tcl
@@ -33,10 +34,10 @@ stage_reports 5_3_eco_before
 set setup_margin 5.0
 set hold_margin  3.0
 
-# Flops may change flavor, since a scan path from one flop's output straight
-# to the next one's scan input has no other cell: on the partly routed top
-# of run top_12, with flops kept, the worst hold miss at FF (-12.7 ps)
-# stayed as it was through every swap.
+# Flops may move between LVT and RVT, since a scan path from one flop's
+# output straight to the next one's scan input has no other cell: on the
+# partly routed top of run top_12, with flops kept, the worst hold miss at
+# FF (-12.7 ps) stayed as it was through every swap.
 swap_flavors min {SL L L R} $hold_margin $setup_margin
 swap_flavors max {R L L SL} $setup_margin $hold_margin
 

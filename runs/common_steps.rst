@@ -96,16 +96,64 @@ top ``6_final.v``        cb8d8bab4f02  cb8d8bab4f02
 
 The partition's ``5_route.spef`` and ``6_final.spef`` and the top's
 ``5_route.spef``, ``5_2_shift.spef`` and ``5_2_eco_route.spef`` equal run
-top_15's in every line but ``*DATE``, compared whole. ``scripts/gds_compare.py``
-found both GDS files equal apart from their dates (4,200,699 records in the
-partition, 10,068,190 in the top).
+top_15's in every line but ``*DATE``, compared whole.
+``scripts/gds_compare.py`` found both GDS files equal apart from their
+dates (4,200,699 records in the partition, 10,068,190 in the top).
 
-4. Not covered
+4. Flops and latches out of SLVT
+================================
+
+Since commit a6008d4 the shared swap step never turns a sequential cell
+(a master that the Liberty marks sequential) into SLVT, because the kit
+update withdraws the SLVT flops. It may still move one between LVT and
+RVT, and clock gates keep their flavor as before. The signed-off top has 5
+SLVT scan flops from its setup swaps, and the signed-off partition has
+none.
+
+The partition's ECO was run again with the rule (36 s), and two scratch
+runs of it without ``-keep_cells {SDF*}`` show the rule at work. The
+results are listed below.
+
+===========================================  ==========  =====  ============
+Partition ECO                                SLVT flops  Swaps  ``5_3_eco``
+===========================================  ==========  =====  ============
+flow script with the rule                    0           92     dd5e9d331c8f
+scan flops not kept, with the rule           0           92     dd5e9d331c8f
+scan flops not kept, step of commit b69e48d  29          121    f241e4c3bfa9
+===========================================  ==========  =====  ============
+
+The partition's database is byte-equal to run top_15's, as expected with
+no SLVT flop in it. Its scan flops are all LVT and its swaps only make
+cells faster, so the rule alone keeps the same database even without
+``-keep_cells {SDF*}``.
+
+``scripts/level_targets.sh`` now also fails on any SLVT sequential cell
+and on a database in which no master is marked sequential. Its results are
+listed below.
+
+===============================================  ========================================
+Input                                            Result
+===============================================  ========================================
+run top_15's ``6_final`` databases of both       FAIL, acl_top has 5 SLVT sequential
+levels                                           cells (SDFHx1_ASAP7_75t_SL 4,
+                                                 SDFHx4_ASAP7_75t_SL 1)
+top result file with every sequential flag       FAIL, no instance of a sequential master
+cleared
+top result file with the five flops read as LVT  PASS
+``tests/faults/hier_slvt_swap.sh``               caught, the partition with 1,192 SLVT
+                                                 sequential cells among its fails
+===============================================  ========================================
+
+5. Not covered
 ==============
 
 Make itself was not run on the new stamps, which were read with ``make
 -n`` only. No other stage was run again, since no other script sources the
-new file. The top's
-``6_final.spef`` comes from the hand-off, not from its final stage, and was
-not compared. Neither level was signed off again, because every database
-that sign-off reads is unchanged.
+new file. The top's ``6_final.spef`` comes from the hand-off, not from its
+final stage, and was not compared. Neither level was signed off again,
+because every database that sign-off reads is unchanged.
+
+The top was not run again with the rule, so its 5 SLVT scan flops remain
+until it is rebuilt, and ``make level-targets`` and the level-targets step
+of ``make signoff`` fail on the current databases. The other two inputs of
+the check were edited copies of its result file, not databases.

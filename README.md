@@ -53,6 +53,13 @@ time at the sign-off figures (`runs/handoff.rst`). The read-back found one
 clock repeater of the top with no load (`part_clock_east_3`), listed there
 as a weakness. The kit-update ECO is not done.
 
+The flavor swaps now keep every flop and latch out of SLVT, and the level
+targets fail on any SLVT sequential cell. The top of run top_15 has 5 SLVT
+scan flops from its setup swaps, so `make level-targets` fails on it until
+the top is rebuilt (listed in `signoff/pending`). The partition's ECO gives
+the same database with the rule (*Flow steps shared by both levels*,
+section 4).
+
 **RTL freeze.** The RTL is frozen at commit 3f82d9c, the RTL that both
 signed-off levels were built from. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, named in its commit.

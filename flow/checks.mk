@@ -26,6 +26,32 @@ level-targets:
 HELP_TARGETS += flat-timing clock-tree ir-total level-targets
 
 # ----------------------------------------------------------------------------
+# Single paths and port groups of the signed-off top
+# ----------------------------------------------------------------------------
+HIER_PART_VIEWS ?= build/part/views
+TOP_STA = scripts/top_sta.sh
+
+.PHONY: epoch-loop epoch-loop-fault port-budgets
+epoch-loop:
+	$(TOP_STA) epoch_loop_slack SS $(HIER_TOP_ODB) $(HIER_TOP_OUT) $(HIER_PART_VIEWS)
+
+# The draining register loses its D input, so the named paths into it must miss
+epoch-loop-fault:
+	@mkdir -p build/faults
+	FAULT_ODB=$(HIER_TOP_ODB) FAULT_OUT=build/faults/top_loop_cut.odb \
+	  $(OPENROAD) tests/faults/epoch_loop_cut.tcl > build/faults/top_loop_cut.log 2>&1
+	$(TOP_STA) epoch_loop_slack SS build/faults/top_loop_cut.odb $(HIER_TOP_OUT) $(HIER_PART_VIEWS) \
+	  > build/faults/top_loop_cut.txt 2>&1; \
+	  grep -E '^(missing|TOP-STA)' build/faults/top_loop_cut.txt; \
+	  grep -q '^TOP-STA FAIL: epoch_loop_slack: a named path' build/faults/top_loop_cut.txt
+
+port-budgets:
+	$(TOP_STA) port_budgets SS $(HIER_TOP_ODB) $(HIER_TOP_OUT) $(HIER_PART_VIEWS)
+	$(TOP_STA) port_budgets FF $(HIER_TOP_ODB) $(HIER_TOP_OUT) $(HIER_PART_VIEWS)
+
+HELP_TARGETS += epoch-loop epoch-loop-fault port-budgets
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 SCAN_LEVEL ?= all

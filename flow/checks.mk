@@ -95,10 +95,14 @@ HELP_TARGETS += idle-power idle-power-fault
 gate-probe:
 	tests/probe/gate_invariants.sh
 
-# Caught only when the probe fails on an invariant, not on its build
+# Caught only when the probe fails on an invariant, not on its build or a
+# bench run
 gate-probe-fault:
 	@mkdir -p build/probe
 	PROBE_EXTRA=tests/faults/probe_near_busy.sv tests/probe/gate_invariants.sh > build/probe/fault.log 2>&1; \
 	  tail -n 2 build/probe/fault.log; grep -q '^PROBE FAIL: an invariant broke' build/probe/fault.log
+	PROBE_PATCH=tests/faults/epoch_late_drain.patch tests/probe/gate_invariants.sh > build/probe/fault_loop.log 2>&1; \
+	  grep 'epoch loop drains' build/probe/fault_loop.log | grep -v 'misses 0$$'; tail -n 1 build/probe/fault_loop.log; \
+	  grep -q '^PROBE FAIL: an invariant broke' build/probe/fault_loop.log
 
 HELP_TARGETS += gate-probe gate-probe-fault

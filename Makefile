@@ -22,7 +22,7 @@ include flow/part/part.mk
 # ----------------------------------------------------------------------------
 # Protocol models and checks outside the flow
 # ----------------------------------------------------------------------------
-.PHONY: model four-state floorplan-check ci signoff
+.PHONY: model four-state floorplan-check floorplan-check-fault ci signoff
 model:
 	bash model/murphi/run.sh
 
@@ -32,6 +32,18 @@ four-state:
 floorplan-check: $(PART_BUILD)/3_place.odb
 	scripts/check_floorplan.sh $(PART_BUILD)/3_place.odb
 
+# One grid step larger, then one smaller: each must miss on its band
+FAULT_PLACED ?= $(PART_BUILD)/3_place.odb
+floorplan-check-fault:
+	@mkdir -p build/faults
+	for steps in 1 -1; do \
+	  FAULT_ODB=$(FAULT_PLACED) FAULT_OUT=build/faults/outline_$$steps.odb FAULT_STEPS=$$steps \
+	    $(OPENROAD) tests/faults/floorplan_outline.tcl > build/faults/outline_$$steps.log 2>&1 || exit 1; \
+	  scripts/check_floorplan.sh build/faults/outline_$$steps.odb > build/faults/outline_$$steps.txt 2>&1; \
+	  grep -E '^(MISS  (outline|utilization)|FLOORPLAN)' build/faults/outline_$$steps.txt; \
+	  grep -q '^MISS  utilization' build/faults/outline_$$steps.txt || exit 1; \
+	done
+
 ci:
 	bash scripts/ci.sh
 
@@ -39,4 +51,4 @@ ci:
 signoff:
 	scripts/signoff_all.sh
 
-HELP_TARGETS += model four-state floorplan-check ci signoff
+HELP_TARGETS += model four-state floorplan-check floorplan-check-fault ci signoff

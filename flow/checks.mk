@@ -52,6 +52,19 @@ port-budgets:
 HELP_TARGETS += epoch-loop epoch-loop-fault port-budgets
 
 # ----------------------------------------------------------------------------
+# Instance classes of both levels
+# ----------------------------------------------------------------------------
+SIZES_PART   ?= build/part
+SIZES_TOP    ?= build/top
+SIZES_STAGES ?= 3_place 6_final
+
+.PHONY: sizes
+sizes:
+	python3 scripts/size_classes.py $(SIZES_PART) $(SIZES_TOP) --stages $(SIZES_STAGES)
+
+HELP_TARGETS += sizes
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 SCAN_LEVEL ?= all

@@ -28,31 +28,102 @@ proc um {value} {
 }
 
 # ----------------------------------------------------------------------------
-# Utilization
+# Outline and utilization band
 # ----------------------------------------------------------------------------
-set target_utilization 54.0
-set utilization_band   4.0
+# The floorplan sizes the core for its target utilization of the
+# synthesized cells (flops at scan size), taps and macros, and rounds the
+# die up to its grid. The die it gives is this one only while that content
+# lies between target * ((core - grid) / core)^2 and the target, so the
+# cells that synthesis made are held to that band. Cells that later steps
+# inserted are shown beside it and not judged.
+proc flow_value {file name} {
+  set value ""
+  foreach line [split [read [open $file]] \n] {
+    regexp "^\\s*set\\s+$name\\s+(\\S+)" $line -> value
+  }
+  return $value
+}
+set target_utilization [flow_value flow/part/floorplan.tcl target_utilization]
+set core_margin        [flow_value flow/part/floorplan.tcl core_margin]
+set grid               [flow_value flow/part/floorplan.tcl grid]
+if {![string is double -strict $target_utilization] || ![string is double -strict $core_margin] ||
+    ![string is double -strict $grid]} {
+  puts "FLOORPLAN FAIL: target_utilization, core_margin or grid not found in flow/part/floorplan.tcl"
+  exit 1
+}
+
+# Die-area goal from the locked limits
+set area_goal ""
+set in_goal 0
+foreach line [split [read [open signoff/acl_part.limits.toml]] \n] {
+  if {[regexp {^\s*figure\s*=\s*"([^"]*)"} $line -> figure]} {
+    set in_goal [expr {$figure eq "die_area_um2"}]
+  } elseif {$in_goal && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> value]} {
+    set area_goal $value
+  }
+}
+
+set die       [$block getDieArea]
 set core      [$block getCoreArea]
+set die_x     [um [$die dx]]
+set die_y     [um [$die dy]]
+set core_side [um [$core dx]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used_area 0.0
-set macros    {}
-set flops     {}
+set outline_ok [expr {$area_goal ne "" && $die_x == $die_y && $die_x * $die_y <= $area_goal &&
+                      abs($core_side - ($die_x - 2 * $core_margin)) < 0.001 && [$core dx] == [$core dy]}]
+verdict outline $outline_ok [format "die %.2f x %.2f um, %.0f um2 (locked goal %s um2), core %.2f um" \
+  $die_x $die_y [expr {$die_x * $die_y}] [expr {$area_goal eq "" ? "not found" : $area_goal}] $core_side]
+
+source scripts/cell_classes.tcl
+set sized_area    0.0
+set inserted_area 0.0
+set unknown       {}
+set macros        {}
+set flops         {}
+set filled        0
 foreach inst [$block getInsts] {
+  lassign [cell_class $inst] class step
   set master [$inst getMaster]
-  if {[$master isFiller]} {
-    continue
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  switch $class {
+    macro {
+      lappend macros $inst
+      set sized_area [expr {$sized_area + $area}]
+    }
+    physical {
+      if {$step eq "CORE_WELLTAP"} {
+        set sized_area [expr {$sized_area + $area}]
+      } elseif {$step eq "CORE_SPACER"} {
+        set filled 1
+      } else {
+        lappend unknown [$inst getName]
+      }
+    }
+    flop - logic - clock_gate - tie {
+      set sized_area [expr {$sized_area + $area}]
+    }
+    unknown {
+      lappend unknown [$inst getName]
+    }
+    default {
+      set inserted_area [expr {$inserted_area + $area}]
+    }
   }
-  set used_area [expr {$used_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  }
-  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+  if {$class eq "flop"} {
     lappend flops $inst
   }
 }
-set utilization [expr {100.0 * $used_area / $core_area}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
-  [format "%.1f%% of %.0f um2 core (target %.0f%% within %.0f points)" $utilization $core_area $target_utilization $utilization_band]
+
+set band_low    [expr {100.0 * $target_utilization * pow(($core_side - $grid) / $core_side, 2)}]
+set band_high   [expr {100.0 * $target_utilization}]
+set utilization [expr {100.0 * $sized_area / $core_area}]
+verdict utilization [expr {[llength $unknown] == 0 && $utilization > $band_low && $utilization <= $band_high}] \
+  [format "%.2f%% of %.0f um2 core from synthesized cells, taps and macros (band %.2f%% to %.2f%%)%s" \
+    $utilization $core_area $band_low $band_high \
+    [expr {[llength $unknown] ? ", [llength $unknown] cells of no known class [lrange $unknown 0 3]" : ""}]]
+puts [format "figure %-22s %.2f%% of the core with every cell the flow inserted (%s), not judged" \
+  [expr {$filled ? "routed_utilization" : "placed_utilization"}] \
+  [expr {100.0 * ($sized_area + $inserted_area) / $core_area}] [expr {$filled ? "routed" : "placed"}]]
 
 # ----------------------------------------------------------------------------
 # Node memories: count, north edge, order and orientation

@@ -38,7 +38,6 @@ set ::env(SIGNOFF_MODE)   func
 set ::SIGNOFF_MODE        func
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built    1
-source /opt/signoff/sdc.tcl
 source constraints/acl_top.sdc
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation

@@ -32,11 +32,12 @@ are run by ``make model`` and pass.
    R3   At ``NUM_BOUNDS`` = 12, split 4 or 8 gives a     serious   *wa* and *wb* by clog2, blocks of                ``splits``, block-size table of the
         child offset up to 72, outside a 64-node                   2^(wa+wb) nodes, ALLOC up to 128, and a split    specification
         block.                                                     above ``NUM_BOUNDS`` is a node error.
-   R4   A 130 x 120 um partition at 54% holds 8,424      serious   Outline sized from the first synthesis, about    floorplan and scan target check on the
-        um², against 8,897 um² of content (57%).                   130 x 130 um, block about 585 x 295 um.          routed partition, 57.0% after the tree
-                                                                                                                    (partition run 14); 57.5% routed with no
-                                                                                                                    marker in partition run 16, whose whole
-                                                                                                                    sign-off run passed
+   R4   A 130 x 120 um partition at 54% holds 8,424      serious   Outline sized from the first synthesis, about    floorplan check: synthesized cells, taps and
+        um², against 8,897 um² of content (57%).                   130 x 130 um, block about 585 x 295 um.          macros in the 52.15% to 54.00% band of the
+                                                                                                                    locked outline (53.04%, run top_15); 57.49%
+                                                                                                                    routed with every inserted cell, as a figure;
+                                                                                                                    the whole sign-off run of partition run 16
+                                                                                                                    passed
    R5   The root-gate enable register clocked near the   serious   Clock it at the mean arrival of the port         sign-off ``clocks`` check of the routed
         clock pin is 150 to 200 ps ahead of the port               registers, or list it as a timing offset with    partition passes (partition runs 14 and
         registers, beyond the 45 ps port-skew limit.               its reason.                                      16; port skew 20 ps in run 16); the

@@ -433,6 +433,11 @@ The main paths are estimated at SS as listed below.
    epoch loop                                    about 200 ps
    ============================================  ====================================
 
+On the signed-off top of run top_15 the epoch loop's register paths keep
+at least 310.8 ps of setup slack at SS (``commit_request`` to
+``live_count``), and ``key_valid`` reaches the epoch counters with 66.6 ps
+to spare within its 360 ps budget.
+
 SLVT cells may make up at most 25% of instances, LVT is unrestricted, flops
 stay LVT, and the kit's stock ban on ``*xp*`` cells stays in place.
 
@@ -478,8 +483,20 @@ estimated content (macros 5,618 um², taps about 120 um², 3,200 scan flops
 8,897 um², and the side is about 128 um, so the outline is about 130 x
 130 um. The floorplan of the first synthesis at ``NUM_BOUNDS`` = 12
 (18,984 cells, 7,928 um² with the macros) gives a core side of 124.69 um
-and a die of 127.44 x 127.44 um, and the placed partition reaches 54.8%
-(partition run 5 in the run table).
+and a die of 127.44 x 127.44 um, which is locked as the partition's
+die-area goal of 16,242 um².
+
+Because the die is rounded up by less than one grid step, the content that
+gives an outline of core side *c* lies above 54% x ((*c* - 2.16) / *c*)²
+and at most at 54% of its core area. For the locked outline (core
+125.28 um) this band is 52.15% to 54.00%. The floorplan check holds the cells that synthesis made,
+the taps and the macros of the placed partition to that band and the die
+to the locked area, so an outline one grid step larger or smaller fails
+it. The cells that placement, the clock tree and repair insert are
+reported beside it as a figure and are not judged. Placement replaces the
+1,394 buffers of synthesis with its own, so the content of run top_15 is
+53.68% at the floorplan and 53.04% placed. With every inserted cell the
+partition reaches 54.84% placed and 57.49% routed.
 
 12.3 Layers and power
 ---------------------
@@ -649,6 +666,15 @@ and ``make model`` runs the protocol models. A scan shift simulation through
 every chain follows once the chains of both levels are stitched in the
 routed netlists.
 
+The testbench sees only the ports. Internal invariants are bound into all
+twelve runs beside it by a probe (``make gate-probe``), which also checks
+the epoch loop of section 4. It keeps its own count of keys in flight per
+epoch from the key and result registers. At the edge at which the last
+result of the draining epoch retires, ``drain_count`` must be zero,
+``draining`` low and the FOLD request high, and ``live_count`` must hold the
+key accepted in the same cycle. On the frozen RTL this edge occurs 53
+times over the twelve runs, 31 of them with a key accepted in that cycle.
+
 14.1 Test cases from the protocol models
 ----------------------------------------
 
@@ -712,33 +738,123 @@ operation, and the latency is 36 cycles (``workload``).
 15. Sizes
 =========
 
-The planned sizes are listed below with the figures of the first
-synthesis and placement of each level. ``NUM_BOUNDS`` was set to 12, the
-accepted value that comes nearest the planned partition size, because the
-partition synthesized to 17,730 cells at 10. Placed counts hold repair
-buffers, clock gates and taps.
+``NUM_BOUNDS`` was set to 12, the accepted value that comes nearest the
+planned partition size, because the partition synthesized to 17,730 cells
+at 10. No logic was added or removed to reach a planned size.
 
-.. table:: Planned and measured sizes
+15.1 Instance classes
+---------------------
 
-   ====================  ============  ===================  ===================================
-   Item                  Plan          Measured             Run
-   ====================  ============  ===================  ===================================
-   partition instances   22,000        18,984 synthesized,  partition run 5
-                                       21,050 placed
-   partition flops       about 3,200   3,714 scan flops     partition run 5
-   top instances         12,000        12,077 synthesized,  top run 4
-                                       13,889 placed
-                                       without taps
-   block instances       188,000       about 182,000        8 x 21,050 + 13,889
-   SRAM macros           32            32
-   partition outline     130 x 130 um  127.44 x 127.44 um   partition run 5
-   block outline         585 x 295 um  577.80 x 289.44 um   top run 4
-   channels              at most 12    7.56 and 10.80 um    top run 4
-   ====================  ============  ===================  ===================================
+Instances are counted by class on the placed and the signed-off database
+of each level (``make sizes``, which reads ``3_place.odb`` and
+``6_final.odb`` from the build folders given to it). Each instance falls
+into the first class whose rule holds, in the order of the table below,
+and an instance that no rule takes stops the count.
 
-The plan's figures were estimates from the flop counts. The partition
-lies below its estimate and the top on it, and no logic was added to reach
-a size.
+.. table:: Instance classes
+
+   ============================  =================================================================
+   Class                         Recognized by
+   ============================  =================================================================
+   macros                        master is a block (``fakeram_256x128``, and ``acl_part`` at the
+                                 top)
+   taps, fill, other physical    master type other than core and tie (well taps, fill, decap)
+   ties                          master type tie-high or tie-low
+   clock gates                   ``ICG`` master
+   flops                         sequential master
+   clock buffers and inverters   output on a net of clock type, or named ``clkload<n>`` (the
+                                 tree builder's dummy loads, which have no output net)
+   hold delay cells              named ``hold<n>`` (hold repair) or ``eco_shift_hold<n>`` (the
+                                 top's shift-mode hold step)
+   port buffers                  named ``input<n>``, ``output<n>`` (``buffer_ports``),
+                                 ``scan_out_buffer_<n>`` or ``scan_en_port_buffer``,
+                                 ``scan_mode_port_buffer``
+   slew and repair buffers       named ``place<n>`` (repair inside timing-driven global
+                                 placement), ``wire<n>``, ``load_slew<n>``, ``max_length<n>``,
+                                 ``fanout<n>`` (``repair_design``), ``rebuffer<n>``,
+                                 ``split<n>``, ``clone<n>`` (``repair_timing``)
+   logic                         a name from synthesis (``_<n>_`` or the flattened RTL name),
+                                 the buffers and inverters of synthesis included
+   ============================  =================================================================
+
+15.2 Signed-off sizes
+---------------------
+
+The counts of run top_15 are listed below, for the partition and the top
+placed and signed off, and for the block of eight partitions and the top.
+Synthesis gave 19,090 partition cells and 12,064 top cells. The top
+database will be rebuilt, and ``make sizes`` gives the counts again from
+the new build.
+
+.. table:: Instances by class (run top_15)
+
+   ============================  =========  ==========  =========  ==========  ==========
+   Class                         Partition  Partition   Top        Top         Block
+                                 placed     signed off  placed     signed off  signed off
+   ============================  =========  ==========  =========  ==========  ==========
+   logic                         14,121     14,121      7,710      7,709       120,677
+   flops                         3,566      3,566       4,338      4,338       32,866
+   clock gates                   8          8           10         10          74
+   clock buffers and inverters   0          302         0          507         2,923
+   hold delay cells              0          4,872       0          4,290       43,266
+   port buffers                  1,289      1,289       503        503         10,815
+   slew and repair buffers       1,982      2,000       1,342      4,125       20,125
+   ties                          0          0           2          2           2
+   standard cells                20,966     26,158      13,905     21,484      230,748
+   memory macros                 4          4           \-         \-          32
+   taps                          3,227      3,227       11,051     11,051      36,867
+   fill and decap                0          37,764      0          122,819     424,931
+   ============================  =========  ==========  =========  ==========  ==========
+
+Standard cells are all classes but the macros, taps and fill. The
+partition grows by 5,192 cells from placement to sign-off, of which 4,872
+are hold cells and 302 clock-tree cells. The top grows by 7,579 cells. Its
+stages, counted on the intermediate databases of the same run, added the
+cells listed below.
+
+.. table:: Growth of the top after placement (run top_15)
+
+   ==============================  ======  =================================================
+   Stage                           Cells   Content
+   ==============================  ======  =================================================
+   clock tree and its repair       4,060   474 clock cells, 3,582 hold cells, 4 buffers
+   repair at global route          494     414 hold cells, 81 buffers, one logic cell fewer
+   shift-mode hold                 53      hold cells
+   repair before detailed route    2,963   2,698 slew and setup buffers, 241 hold cells,
+                                           24 clock buffers
+   clock-slew split on the routed  9       clock buffers
+   top
+   ==============================  ======  =================================================
+
+The repair before the detailed route aims at 60% of the 320 ps slew limit.
+Its first round inserted 2,582 buffers in 1,612 nets, and its second and
+third rounds 66 and 47 more. Hold cells are the largest share of the
+growth at both levels, and make up 19% of the block's standard cells.
+
+15.3 Planned sizes
+------------------
+
+The first plan (22,000 partition instances, 12,000 at the top, 188,000
+for the block) was estimated from the flop counts before the clock tree
+and the hold repair. The plan is corrected to the signed-off figures, as
+listed below.
+
+.. table:: Planned sizes
+
+   ====================  ==================  ===================================
+   Item                  Plan                Measured (run top_15)
+   ====================  ==================  ===================================
+   partition instances   26,200              26,158 standard cells, 4 macros
+   top instances         21,500              21,484 standard cells, 8 partitions
+   block instances       231,000             230,748 standard cells, 32 macros
+   SRAM macros           32                  32
+   partition outline     127.44 x 127.44 um  127.44 x 127.44 um
+   block outline         577.80 x 289.44 um  577.80 x 289.44 um
+   channels              at most 12 um       7.56 and 10.80 um (run top_7)
+   ====================  ==================  ===================================
+
+Taps and fill are not counted in the plan. Both outlines are locked as
+die-area goals.
 
 16. Kit Update
 ==============

@@ -60,8 +60,9 @@ Own check records
 The project's own checks outside sign-off have records of their own:
 scan_shift.rst (scan shift through every chain), idle_power.rst (idle
 against full-load power) and hier_checks.rst (flat timing, clock tree, IR
-drop per rail and level targets across the hierarchy), and handoff.rst
-(the hand-off views and their read-back). The figures of every sign-off run
+drop per rail and level targets across the hierarchy), handoff.rst
+(the hand-off views and their read-back) and targets.rst (epoch loop, port
+budgets, utilization band and sizes on run top_15). The figures of every sign-off run
 made with ``--record`` stand in signoff.csv.
 
 Flow checks

@@ -26,6 +26,45 @@ level-targets:
 HELP_TARGETS += flat-timing clock-tree ir-total level-targets
 
 # ----------------------------------------------------------------------------
+# Single paths and port groups of the signed-off top
+# ----------------------------------------------------------------------------
+HIER_PART_VIEWS ?= build/part/views
+TOP_STA = scripts/top_sta.sh
+
+.PHONY: epoch-loop epoch-loop-fault port-budgets
+epoch-loop:
+	$(TOP_STA) epoch_loop_slack SS $(HIER_TOP_ODB) $(HIER_TOP_OUT) $(HIER_PART_VIEWS)
+
+# The draining register loses its D input, so the named paths into it must miss
+epoch-loop-fault:
+	@mkdir -p build/faults
+	FAULT_ODB=$(HIER_TOP_ODB) FAULT_OUT=build/faults/top_loop_cut.odb \
+	  $(OPENROAD) tests/faults/epoch_loop_cut.tcl > build/faults/top_loop_cut.log 2>&1
+	$(TOP_STA) epoch_loop_slack SS build/faults/top_loop_cut.odb $(HIER_TOP_OUT) $(HIER_PART_VIEWS) \
+	  > build/faults/top_loop_cut.txt 2>&1; \
+	  grep -E '^(missing|TOP-STA)' build/faults/top_loop_cut.txt; \
+	  grep -q '^TOP-STA FAIL: epoch_loop_slack: a named path' build/faults/top_loop_cut.txt
+
+port-budgets:
+	$(TOP_STA) port_budgets SS $(HIER_TOP_ODB) $(HIER_TOP_OUT) $(HIER_PART_VIEWS)
+	$(TOP_STA) port_budgets FF $(HIER_TOP_ODB) $(HIER_TOP_OUT) $(HIER_PART_VIEWS)
+
+HELP_TARGETS += epoch-loop epoch-loop-fault port-budgets
+
+# ----------------------------------------------------------------------------
+# Instance classes of both levels
+# ----------------------------------------------------------------------------
+SIZES_PART   ?= build/part
+SIZES_TOP    ?= build/top
+SIZES_STAGES ?= 3_place 6_final
+
+.PHONY: sizes
+sizes:
+	python3 scripts/size_classes.py $(SIZES_PART) $(SIZES_TOP) --stages $(SIZES_STAGES)
+
+HELP_TARGETS += sizes
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 SCAN_LEVEL ?= all
@@ -69,10 +108,14 @@ HELP_TARGETS += idle-power idle-power-fault
 gate-probe:
 	tests/probe/gate_invariants.sh
 
-# Caught only when the probe fails on an invariant, not on its build
+# Caught only when the probe fails on an invariant, not on its build or a
+# bench run
 gate-probe-fault:
 	@mkdir -p build/probe
 	PROBE_EXTRA=tests/faults/probe_near_busy.sv tests/probe/gate_invariants.sh > build/probe/fault.log 2>&1; \
 	  tail -n 2 build/probe/fault.log; grep -q '^PROBE FAIL: an invariant broke' build/probe/fault.log
+	PROBE_PATCH=tests/faults/epoch_late_drain.patch tests/probe/gate_invariants.sh > build/probe/fault_loop.log 2>&1; \
+	  grep 'epoch loop drains' build/probe/fault_loop.log | grep -v 'misses 0$$'; tail -n 1 build/probe/fault_loop.log; \
+	  grep -q '^PROBE FAIL: an invariant broke' build/probe/fault_loop.log
 
 HELP_TARGETS += gate-probe gate-probe-fault

@@ -18,6 +18,7 @@ include flow/part/part.mk
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include eco/kit.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and checks outside the flow

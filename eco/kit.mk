@@ -29,3 +29,18 @@ kit-update-fault: $(KIT_UPDATE)/withdrawn.tsv
 	tests/faults/kit_update_fault.sh $(KIT_DIR) $(KIT_UPDATE)
 
 HELP_TARGETS += kit-update kit-update-check kit-update-fault
+
+# ----------------------------------------------------------------------------
+# Cost on the signed-off levels
+# ----------------------------------------------------------------------------
+ESTIMATE_PART_ODB ?= build/part/6_final.odb
+ESTIMATE_TOP_ODB  ?= build/top/6_final.odb
+ESTIMATE_VIEWS    ?= build/part/views
+
+.PHONY: kit-update-estimate
+kit-update-estimate: $(KIT_UPDATE)/withdrawn.tsv
+	@mkdir -p build/eco
+	python3 eco/estimate.py --part $(ESTIMATE_PART_ODB) --top $(ESTIMATE_TOP_ODB) --views $(ESTIMATE_VIEWS) \
+	  --kit-update $(KIT_UPDATE) --out build/eco/estimate 2>&1 | tee build/eco/estimate.log
+
+HELP_TARGETS += kit-update-estimate

@@ -16,7 +16,6 @@ LIBRARIES = [(family, stamp, vt, corner)
              for vt in ("LVT", "RVT", "SLVT") for corner in ("SS", "TT", "FF")]
 CELL_NAME = re.compile(r"^(?P<function>[A-Z0-9]+?)x(?P<drive>[0-9p]+[A-Za-z]*)_ASAP7_75t_(?P<flavor>SL|L|R)$")
 LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{')
-TABLE_SECTION = re.compile(r"^Metal (\d+) (\w+)")
 WIRE_RC_FACTOR = 1.10
 TOLERANCE = 1e-6
 
@@ -125,56 +124,63 @@ def ratio(derived, installed):
     return derived / installed
 
 
+def tables(text):
+    """Each table of the rules as (its heading, its rows), and the text after the last."""
+    blocks = text.split("END DIST")
+    found = []
+    for block in blocks[:-1]:
+        head, _, body = block.partition("DIST count")
+        lines = body.splitlines()
+        found.append((head + "DIST count" + lines[0], [line.split() for line in lines[1:] if line.strip()]))
+    return found, blocks[-1]
+
+
 def check_rules(kit, derived, report):
-    installed_lines = (kit / "rcx_patterns.rules").read_text().splitlines()
     derived_path = derived / "rcx_patterns.rules"
     if not derived_path.exists():
         report.miss("rcx_patterns.rules: no derived file")
         return
-    derived_lines = derived_path.read_text().splitlines()
-    if len(installed_lines) != len(derived_lines):
-        report.miss(f"rcx_patterns.rules: {len(derived_lines)} lines, the installed file has {len(installed_lines)}")
+    installed, installed_end = tables((kit / "rcx_patterns.rules").read_text())
+    changed, changed_end = tables(derived_path.read_text())
+    if len(installed) != len(changed) or installed_end != changed_end:
+        report.miss(f"rcx_patterns.rules: {len(changed)} tables, the installed file has {len(installed)}")
         return
     layers = {}
-    layer, kind, in_table = 0, "", False
-    for number, (old, new) in enumerate(zip(installed_lines, derived_lines), 1):
-        section = TABLE_SECTION.match(old)
-        if section:
-            layer, kind = int(section[1]), section[2]
-        if old.startswith("DIST count"):
-            in_table = True
-        elif old.startswith("END DIST"):
-            in_table = False
-        if not in_table or old.startswith("DIST count"):
-            if old != new:
-                report.miss(f"rcx_patterns.rules:{number}: line changed: {new}")
+    for (heading, rows), (new_heading, new_rows) in zip(installed, changed):
+        names = re.findall(r"^Metal (\d+) (\w+).*$", heading, re.M)
+        title = re.findall(r"^Metal .*$", heading, re.M)[-1] if names else "?"
+        if heading != new_heading or not names or len(rows) != len(new_rows):
+            report.miss(f"rcx_patterns.rules: table {title} differs outside its rows")
             continue
-        try:
-            old_values = [float(field) for field in old.split()]
-            new_values = [float(field) for field in new.split()]
-        except ValueError:
-            report.miss(f"rcx_patterns.rules:{number}: cannot parse: {new}")
-            continue
-        if len(old_values) != 4 or len(new_values) != 4:
-            report.miss(f"rcx_patterns.rules:{number}: not a four-field row: {new}")
-            continue
-        entry = layers.setdefault(layer, {"rows": 0, "low": float("inf"), "high": 0.0, "res": 0})
-        entry["rows"] += 1
-        if old_values[0] != new_values[0] or old_values[3] != new_values[3]:
-            entry["res"] += 1
-            report.miss(f"rcx_patterns.rules:{number}: spacing or resistance changed on M{layer}")
+        layer, kind = int(names[-1][0]), names[-1][1]
         expected = 1.0 if kind == "RESOVER" else cap_factor(layer)
-        for column in (1, 2):
+        entry = layers.setdefault(layer, {"rows": 0, "low": float("inf"), "high": 0.0, "res": 0})
+        for index, (old, new) in enumerate(zip(rows, new_rows), 1):
+            where = f"rcx_patterns.rules: {title}, row {index}"
+            try:
+                old_values, new_values = [float(field) for field in old], [float(field) for field in new]
+            except ValueError:
+                report.miss(f"{where}: cannot parse {' '.join(new)}")
+                continue
+            if len(old_values) != 4 or len(new_values) != 4:
+                report.miss(f"{where}: not four fields")
+                continue
+            entry["rows"] += 1
+            if old_values[0] != new_values[0] or old_values[3] != new_values[3]:
+                entry["res"] += 1
+                report.miss(f"{where}: spacing or resistance changed on M{layer}")
+            # RESOVER rows hold widths and spacings, not capacitance
             if kind == "RESOVER":
-                if old_values[column] != new_values[column]:
-                    report.miss(f"rcx_patterns.rules:{number}: M{layer} RESOVER row changed")
+                if old_values != new_values:
+                    report.miss(f"{where}: M{layer} RESOVER row changed")
                 continue
-            if old_values[column] == 0 and new_values[column] == 0:
-                continue
-            value = ratio(new_values[column], old_values[column])
-            entry["low"], entry["high"] = min(entry["low"], value), max(entry["high"], value)
-            if abs(value - expected) > TOLERANCE:
-                report.miss(f"rcx_patterns.rules:{number}: M{layer} capacitance x{value:.6f}, not x{expected:.2f}")
+            for column in (1, 2):
+                if old_values[column] == 0 and new_values[column] == 0:
+                    continue
+                value = ratio(new_values[column], old_values[column])
+                entry["low"], entry["high"] = min(entry["low"], value), max(entry["high"], value)
+                if abs(value - expected) > TOLERANCE:
+                    report.miss(f"{where}: M{layer} capacitance x{value:.6f}, not x{expected:.2f}")
     print("extraction rules, capacitance of the derived over the installed rows")
     print(f"  {'layer':5s} {'rows':>5} {'expected':>9} {'lowest':>9} {'highest':>9} {'R changed':>10}")
     for layer in sorted(layers):

@@ -119,9 +119,8 @@ def compare_spef(stock, raised):
     ratios = [after[net][0] / before[net][0] for net in before if before[net][0] > 0]
     cap_before = sum(value[0] for value in before.values())
     cap_after = sum(value[0] for value in after.values())
-    # A net can gain more than 10% where a coupling that the extractor had
-    # grounded under its threshold is kept once raised; none may gain less
-    # than 6%
+    # A short net can gain more than 10% where the raised extraction lists a
+    # coupling that the stock one leaves out, but none may gain less than 6%
     if min(ratios) < 1.06 - 1e-4 or not 1.06 <= cap_after / cap_before <= 1.10:
         raise Failure(f"{raised}: capacitance x{cap_after / cap_before:.4f} in all, x{min(ratios):.4f} on some net")
     above = sum(1 for ratio in ratios if ratio > 1.10 + 1e-4)

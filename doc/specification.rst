@@ -756,3 +756,107 @@ frozen RTL and scripts stay as they are, and any RTL or test change is a
 patch that the build applies to a copy. The ECO has its own sign-off
 configuration with the same limits, and the spare placement and routing
 room of the floorplan is kept for it.
+
+16.1 Withdrawn cells
+--------------------
+
+A cell of the kit is withdrawn when any of three rules holds for it. Its
+drive is xp33 (``NAND2xp33``). It is an AOI or OAI cell whose first input
+group has three inputs (``AOI3*``, ``OAI3*``), which is the three-high
+family. It is an SLVT cell whose Liberty holds an ``ff`` group, which takes
+in the plain flops, the scan flops and the flop with asynchronous set and
+reset. The rules apply to every corner (SS, TT, FF), every flavor (LVT,
+RVT, SLVT) and every Liberty family that the flow reads, and each corner
+withdraws the same cells.
+
+Latches (``DHL``, ``DLL``) and clock gates (``ICG``) do not count as flops
+and stay in the kit. Their Liberty holds a latch or a clock-gating latch and
+no ``ff`` group, so they are level-sensitive cells, and the update names
+flops only. The flow keeps both in LVT, so neither level holds an SLVT
+latch or clock gate either way.
+
+The withdrawn cells of each Liberty family are listed below, for one
+flavor and for all three. A cell that meets two rules is counted under each
+rule but withdrawn once.
+
+.. table:: Withdrawn cells per family
+
+   ==========  =========  ====  ==========  =========  ==========  ===========
+   Family      Cells per  xp33  Three-high  SLVT flop  Withdrawn   Withdrawn,
+               flavor                                  per flavor  3 flavors
+   ==========  =========  ====  ==========  =========  ==========  ===========
+   AO          42         12    10          0          14          42
+   OA          34         13    10          0          14          42
+   INVBUF      37         1     0           0          1           3
+   SIMPLE      56         4     0           0          4           12
+   SEQ         33         0     0           17 (SLVT)  17 (SLVT)   17
+   total       202                                                 116
+   ==========  =========  ====  ==========  =========  ==========  ===========
+
+Of the 20 three-high cells per flavor, 17 are also xp33. The other three
+are ``AOI31xp67``, ``AOI322xp5`` and ``OAI31xp67``. Every xp33 and every
+three-high cell has ``xp`` in its name, so the flow's stock ban on ``*xp*``
+cells already keeps them out of both levels. The stock dont-use list bans
+SLVT flops as well, but the top's flavor swaps after routing change masters
+directly and took five scan flops to SLVT on setup paths. The ECO must keep
+every flop in LVT.
+
+The withdrawn instances of the signed-off databases of run top_15, counted
+by the kit update estimate, are given below.
+
+.. table:: Withdrawn instances in the signed-off levels
+
+   ==========  ====  ==========  ==================================
+   Level       xp33  Three-high  SLVT flop
+   ==========  ====  ==========  ==================================
+   acl_part    0     0           0
+   acl_top     0     0           5 (4 ``SDFHx1``, 1 ``SDFHx4``)
+   ==========  ====  ==========  ==================================
+
+16.2 Wire capacitance
+---------------------
+
+The capacitance factors apply wherever the flow or sign-off takes a wire
+capacitance from, as listed below. M8, M9, the vias and every resistance
+keep their values.
+
+.. table:: Capacitance factors
+
+   ==========================  ======  ===============================================
+   Layers                      Factor  Applied to
+   ==========================  ======  ===============================================
+   M1 to M3                    1.10    coupling and fringe of every extraction table
+                                       of the layer, ``set_layer_rc``
+   M4 to M7                    1.06    as M1 to M3
+   ``set_wire_rc``, signal     1.10    one figure for every layer, so the larger
+   and clock                           factor
+   M8, M9, vias, resistance    1.00    unchanged
+   ==========================  ======  ===============================================
+
+Each table is scaled by the layer of its wire, so a coupling between an M3
+and an M4 wire takes 1.10 in the M3 table and 1.06 in the M4 table. The
+ECO's extraction and its sign-off read the derived rules in place of the
+kit's, at every corner.
+
+16.3 Changed instances
+----------------------
+
+An instance counts as changed when the ECO adds it, removes it, or gives
+it another master (a resize or a swap to another flavor), against the
+frozen database of its level. Each instance counts once. An instance that
+only moves is reported but not counted, and nor are fill, decap and tap
+cells taken out and placed again. The count is taken of the logic
+instances of the frozen database, which are all instances except fill,
+decap, taps, memories and partitions, and which equal sign-off's count of
+placed cells.
+
+The ECO's limits at each level are given below for run top_15.
+
+.. table:: Instance-change limits
+
+   ==========  ==================  ==================================
+   Level       Logic instances     Changed instances, under 6%
+   ==========  ==================  ==================================
+   acl_part    26,158              at most 1,569
+   acl_top     21,484              at most 1,289
+   ==========  ==================  ==================================

@@ -61,8 +61,9 @@ The project's own checks outside sign-off have records of their own:
 scan_shift.rst (scan shift through every chain), idle_power.rst (idle
 against full-load power) and hier_checks.rst (flat timing, clock tree, IR
 drop per rail and level targets across the hierarchy), and handoff.rst
-(the hand-off views and their read-back). The figures of every sign-off run
-made with ``--record`` stand in signoff.csv.
+(the hand-off views and their read-back). kit_update_estimate.rst gives the
+cost of the kit update on the signed-off levels. The figures of every
+sign-off run made with ``--record`` stand in signoff.csv.
 
 Flow checks
 ===========

@@ -51,7 +51,12 @@ both levels (GDS, LEF, Liberty of both modes at three corners, netlist,
 SPEF, SDC of both modes) and reads them back; on run top_15's build they
 time at the sign-off figures (`runs/handoff.rst`). The read-back found one
 clock repeater of the top with no load (`part_clock_east_3`), listed there
-as a weakness. The kit-update ECO is not done.
+as a weakness. The kit-update ECO is not done. `make kit-update` derives
+the updated kit into the build folder, and on run top_15's databases the
+raised capacitance takes the partition's setup at SS to -13.66 ps on 17
+endpoints and three of the top's clock pins to 60.27 ps at TT. The ECO is
+estimated at 17 to 233 changed instances on the partition and 6 on the top
+(`runs/kit_update_estimate.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 3f82d9c, the RTL that both
 signed-off levels were built from. A later change to `rtl/` needs a reason
@@ -113,6 +118,7 @@ The run records in `runs/` give the details.
 | `tests/`      | generated cases, four-state bench, planted faults                |
 | `constraints/`| SDC of each level, both modes in one file                        |
 | `flow/`       | Yosys and OpenROAD scripts, one per stage, and make fragments    |
+| `eco/`        | kit update derived at build time, its check and cost estimate    |
 | `signoff/`    | sign-off configurations, locked limits, `pending`                |
 | `designs/`    | design descriptions of both levels                               |
 | `doc/`        | specification, interface, design review, integration notes      |
@@ -148,5 +154,8 @@ route), `make top-route`, `make top-gds` (the top through its ECO stages
 to GDS, the partitions merged), `make model`, the own checks `make
 scan-shift idle-power flat-timing clock-tree ir-total level-targets`,
 `make handoff` (the hand-off views of both levels, read back; `make
-handoff-fault` damages copies of them), and `make signoff`, which runs every level to GDS, both sign-off runs and the
+handoff-fault` damages copies of them), `make kit-update
+kit-update-check kit-update-estimate` (the updated kit, its comparison with
+the installed one and its cost on the signed-off levels; `make
+kit-update-fault` plants two faults in copies), and `make signoff`, which runs every level to GDS, both sign-off runs and the
 own checks (`scripts/signoff_all.sh`), and takes hours.

@@ -41,7 +41,9 @@ Liberty with the clock gates' falling-only arcs made unconditional, the
 SPEF before and after the SDC, propagated clocks, on-chip variation, and
 recovery, removal and clock-gating checks. The top reads the partition's
 view of the corner. The whole run took 7 min 38 s, of which the
-extractions took 9 to 15 s each and the timing sessions 429 s.
+extractions took 9 to 15 s each and the timing sessions 429 s. Repeated at
+commit 69a8e73, which changes only a comment, it gave the same figures in
+7 min 5 s.
 
 2. Results
 ==========

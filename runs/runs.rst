@@ -63,8 +63,10 @@ against full-load power) and hier_checks.rst (flat timing, clock tree, IR
 drop per rail and level targets across the hierarchy), handoff.rst (the
 hand-off views and their read-back), common_steps.rst (the flow steps
 shared by both levels, run again to the same databases) and targets.rst
-(epoch loop, port budgets, utilization band and sizes on run top_15). The
-figures of every sign-off run made with ``--record`` stand in signoff.csv.
+(epoch loop, port budgets, utilization band and sizes on run top_15).
+kit_update_estimate.rst gives the cost of the kit update on the signed-off
+levels. The figures of every sign-off run made with ``--record`` stand in
+signoff.csv.
 
 Flow checks
 ===========

@@ -44,7 +44,7 @@ $(TOP_BUILD)/place.sum: $(TOP_BUILD)/3_3_repair.odb FORCE
 
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/3_place.odb FORCE
 	@$(call update_sum,$(TOP_BUILD)/3_place.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
-	  flow/top/procs.tcl flow/top/cts.tcl)
+	  flow/top/procs.tcl flow/top/clock_tree.tcl flow/top/cts.tcl)
 
 $(TOP_BUILD)/cts_repair.sum: $(TOP_BUILD)/4_1_cts.odb FORCE
 	@$(call update_sum,$(TOP_BUILD)/4_1_cts.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \

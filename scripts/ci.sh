@@ -34,8 +34,10 @@ step lock           signoff lock
 step part_function  signoff run signoff/acl_part.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/signoff_ci/acl_part
 step top_function   signoff run signoff/acl_top.toml  -j "$threads" --only lock,design,bench,mutants,coverage --out build/signoff_ci/acl_top
 
-# Own simulations
+# Own simulations and kit checks
 step four_state     scripts/four_state.sh
+step gate_probe     make gate-probe
+step kit_update     make kit-update-check
 
 # Partition to global placement, then early sign-off on every level
 step part_flow      make ci-part NUM_THREADS="$threads"

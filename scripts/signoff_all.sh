@@ -55,8 +55,15 @@ step scan_shift     make scan-shift
 step idle_power     make idle-power
 step flat_timing    make flat-timing
 step clock_tree     make clock-tree
+step clock_groups   python3 scripts/clock_groups.py build/hier/clock
 step ir_total       make ir-total
 step level_targets  make level-targets
+step epoch_loop     make epoch-loop
+step port_budgets   make port-budgets
+step sizes          make sizes
+step gate_probe     make gate-probe
+step kit_update     make kit-update-check
+step kit_estimate   make kit-update-estimate
 
 echo
 grep -h "^SIGNOFF" build/signoff/acl_part/*.log build/signoff/acl_top/*.log 2>/dev/null | head -2

@@ -41,14 +41,45 @@ puts "Partition clock pins taken off the tree: [llength $part_pins]"
 # ----------------------------------------------------------------------------
 # Register trees of clk and reg_clk
 # ----------------------------------------------------------------------------
-set clock_buffers [lmap size {4 8 12} { string cat BUFx${size}_ASAP7_75t_$vt_primary }]
-clock_tree_synthesis \
-  -root_buf [lindex $clock_buffers end] \
-  -buf_list $clock_buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
-  -no_insertion_delay
+source flow/top/clock_tree.tcl
+set tree_count 0
+set tree_loads [dict create]
+set tree_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm reg_clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+foreach net $tree_nets {
+  set leaves [build_net_tree $net BUFx8_ASAP7_75t_$vt_primary BUFx12_ASAP7_75t_$vt_primary 16 [expr {30 * $dbu}]]
+  puts [format "Clock net %-24s %4d leaves" [$net getName] $leaves]
+}
+puts "Register tree buffers: $tree_count"
+
+# Every register and clock gate must still trace to a clock port
+set unclocked 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set net NULL
+      break
+    }
+    set cell [$driver getInst]
+    set net [[$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  if {$net eq "NULL"} {
+    incr unclocked
+  }
+}
+if {$unclocked} {
+  utl::error FLW 86 "$unclocked registers and clock gates lost their clock"
+}
 
 # ----------------------------------------------------------------------------
 # Partition clock feed
@@ -58,28 +89,11 @@ clock_tree_synthesis \
 # a column, a branch buffer between two columns and the root between the
 # branches. A trunk of repeaters brings the clock there from the clk port.
 set clock_net [[$block findBTerm clk] getNet]
-set register_root ""
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set register_root $iterm
-  }
-}
-if {$register_root eq "" || [llength [$clock_net getITerms]] != 1} {
-  utl::error FLW 83 "The clk port drives [llength [$clock_net getITerms]] pins, not one tree root"
-}
-
-proc feed_buffer {name master x y loads} {
-  global block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net  [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  foreach load $loads {
-    $load connect $net
-  }
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $inst
+set register_roots [lmap iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { set iterm } else { continue }
+}]
+if {[llength $register_roots] != [llength [$clock_net getITerms]]} {
+  utl::error FLW 83 "The clk port net has a driver besides the port"
 }
 
 set pins {}
@@ -95,7 +109,7 @@ foreach {first second} $pins index {0 1 2 3} {
   if {abs($xa - $xb) > 10 * $dbu} {
     utl::error FLW 84 "Partition clock pins [[$pin_a getInst] getName] and [[$pin_b getInst] getName] are not one column"
   }
-  lappend leaves [feed_buffer part_clock_leaf_$index BUFx8_ASAP7_75t_$vt_primary \
+  lappend leaves [clock_buffer part_clock_leaf_$index BUFx8_ASAP7_75t_$vt_primary \
     [expr {($xa + $xb) / 2.0}] [expr {($ya + $yb) / 2.0}] [list $pin_a $pin_b]]
 }
 
@@ -109,10 +123,10 @@ proc centre {insts} {
 set branches {}
 foreach {west east} $leaves index {0 1} {
   set pair [list $west $east]
-  lappend branches [feed_buffer part_clock_branch_$index BUFx12_ASAP7_75t_$vt_primary \
+  lappend branches [clock_buffer part_clock_branch_$index BUFx12_ASAP7_75t_$vt_primary \
     {*}[centre $pair] [lmap leaf $pair { $leaf findITerm A }]]
 }
-set feed_root [feed_buffer part_clock_root BUFx12_ASAP7_75t_$vt_primary \
+set feed_root [clock_buffer part_clock_root BUFx12_ASAP7_75t_$vt_primary \
   {*}[centre $branches] [lmap branch $branches { $branch findITerm A }]]
 
 # Trunk repeaters at most 100 um apart, from the port to the root
@@ -125,42 +139,68 @@ set steps [expr {int(ceil(hypot($root_x - $port_x, $root_y - $port_y) / $trunk_p
 set load [$feed_root findITerm A]
 for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
   set fraction [expr {double($step) / $steps}]
-  set repeater [feed_buffer part_clock_trunk_$step BUFx12_ASAP7_75t_$vt_primary \
+  set repeater [clock_buffer part_clock_trunk_$step BUFx12_ASAP7_75t_$vt_primary \
     [expr {$port_x + $fraction * ($root_x - $port_x)}] [expr {$port_y + $fraction * ($root_y - $port_y)}] [list $load]]
   set load [$repeater findITerm A]
 }
 $load connect $clock_net
 
-# The register tree's root hangs on the trunk beside the feed's root, so
-# that no unbuffered wire runs from the port across the die
-$register_root disconnect
-$register_root connect [[$feed_root findITerm A] getNet]
-
-# The trunk goes on along the spine to the east column, so that the clock
-# gates at both ends of the die find an early tap
+# The trunk goes on along the spine to the east column
 set east_x [expr {[[$block getCoreArea] xMax] - 10 * $dbu}]
 set east_steps [expr {int(ceil(($east_x - $root_x) / $trunk_pitch))}]
 set load_net [[$feed_root findITerm A] getNet]
+set east_repeaters {}
 for {set step 1} {$step <= $east_steps} {incr step} {
   set x [expr {$root_x + double($step) / $east_steps * ($east_x - $root_x)}]
-  set repeater [feed_buffer part_clock_east_$step BUFx12_ASAP7_75t_$vt_primary $x $root_y {}]
+  set repeater [clock_buffer part_clock_east_$step BUFx12_ASAP7_75t_$vt_primary $x $root_y {}]
   [$repeater findITerm A] connect $load_net
   set load_net [[$repeater findITerm Y] getNet]
+  lappend east_repeaters $repeater
+}
+
+# The register tree's root and each top-level clock gate hang on the
+# nearest trunk repeater, so that no unbuffered wire runs along the spine
+set taps [concat [lmap step [lsort -integer [lmap inst [$block getInsts] {
+  if {[regexp {^part_clock_trunk_([0-9]+)$} [$inst getName] -> step]} { set step } else { continue }
+}]] { $block findInst part_clock_trunk_$step }] $east_repeaters]
+foreach iterm $register_roots {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach tap $taps {
+    lassign [$tap getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+}
+
+# East repeaters past the last tap are taken off again
+foreach repeater [lreverse $east_repeaters] {
+  set output [[$repeater findITerm Y] getNet]
+  if {[llength [$output getITerms]] > 1} {
+    break
+  }
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $output
+  incr east_steps -1
 }
 puts "Partition feed: [llength $leaves] leaves, [llength $branches] branches, root, $steps trunk and $east_steps east repeaters"
 
 # ----------------------------------------------------------------------------
 # Gated branches against the hub's registers
 # ----------------------------------------------------------------------------
-# The tree builder gives each clock gate's net a tree of its own and does
-# not balance them: after it, the ungated flops, the gates on clk, the hub
-# gate's flops and the gates behind the hub gate were clocked about 490,
-# 620, 770 and 850 to 980 ps after the edge at SS. The hub gate's group, the
-# largest, sets the target. Gates behind it that come late are moved to an
-# earlier buffer of the hub gate's tree, and every group that comes early
-# gets a chain of delay buffers ahead of its gate, or ahead of its flops
-# where it has no gate.
+# Each clock gate's net has a tree of its own, of a depth set by its size,
+# and the gates hang on the trunk, so the groups arrive apart. The hub
+# gate's group, the largest, sets the target. Gates behind it that come
+# late are moved to an earlier buffer of the hub gate's tree, and every
+# group that comes early gets a chain of delay buffers ahead of its gate,
+# or ahead of its flops where it has no gate.
 set_propagated_clock [all_clocks]
+puts "Delay buffers within the register trees: [balance_trees BUFx4_ASAP7_75t_$vt_primary 26.0]"
 estimate_parasitics -placement
 
 set delay_cell  BUFx4_ASAP7_75t_$vt_primary

@@ -90,8 +90,12 @@ $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/5_2_eco_route.spef FORCE
 	@$(call update_sum,$(TOP_BUILD)/5_2_eco_route.odb $(TOP_BUILD)/5_2_eco_route.spef $(VIEW_FILES) \
 	  $(TOP_COMMON) $(TOP_SDC) flow/top/procs.tcl flow/top/eco.tcl)
 
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/5_3_eco.odb FORCE
-	@$(call update_sum,$(TOP_BUILD)/5_3_eco.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
+$(TOP_BUILD)/slew.sum: $(TOP_BUILD)/5_3_eco.odb FORCE
+	@$(call update_sum,$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_2_eco_route.spef $(VIEW_FILES) \
+	  $(TOP_COMMON) $(TOP_SDC) flow/top/procs.tcl flow/top/eco_procs.tcl flow/top/eco_slew.tcl)
+
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/5_4_slew.odb FORCE
+	@$(call update_sum,$(TOP_BUILD)/5_4_slew.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \
 	  flow/top/procs.tcl flow/top/final.tcl)
 
 $(TOP_BUILD)/gds.sum: $(TOP_BUILD)/6_final.def FORCE
@@ -179,6 +183,10 @@ $(TOP_BUILD)/5_2_eco_route.spef: $(TOP_BUILD)/extract_eco.sum
 # Flavor swaps on the routed database's hold and setup paths
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.sum
 	$(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_LOGS)/5_3_eco.log
+
+# Slew left over the limit after the ECO route, with its nets routed again
+$(TOP_BUILD)/5_4_slew.odb: $(TOP_BUILD)/slew.sum
+	$(OPENROAD) flow/top/eco_slew.tcl 2>&1 | tee $(TOP_LOGS)/5_4_slew.log
 
 # ----------------------------------------------------------------------------
 # Final views and GDS

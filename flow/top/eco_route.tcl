@@ -115,12 +115,7 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-set markers 0
-if {[file exists $build_dir/reports/5_2_eco_drc.rpt]} {
-  set handle [open $build_dir/reports/5_2_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
+set markers [drc_markers $build_dir/reports/5_2_eco_drc.rpt]
 puts "ECO detailed route: $markers DRC markers"
 
 # The database is written before any extraction, which would drop the

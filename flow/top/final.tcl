@@ -10,7 +10,7 @@ source flow/common/steps.tcl
 foreach corner $flow_corners {
   read_liberty -corner $corner $part_libs($corner)
 }
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_slew.odb
 apply_flow_settings
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,63 @@
+# ============================================================================
+# eco_slew.tcl : slew repair on the routed top, touched nets routed
+# ============================================================================
+# The ECO route lays every net again, and a long net may then land on
+# lower layers than its repair assumed: in run top_16 three nets from hold
+# buffers at level 3's far corner to the turn register reached 366 ps
+# against 320 ps, with the capacitance unchanged. Pins still over the limit
+# on the final extraction get a buffer here, and only their nets are
+# routed again, incrementally.
+source flow/top/settings.tcl
+set flow_corners {SS TT FF}
+source flow/common/openroad.tcl
+source flow/top/procs.tcl
+source flow/top/eco_procs.tcl
+
+foreach corner $flow_corners {
+  read_liberty -corner $corner $part_libs($corner)
+}
+read_db $build_dir/5_3_eco.odb
+apply_flow_settings
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/5_2_eco_route.spef
+}
+file mkdir $build_dir/reports
+
+set slew_over [sta::max_slew_violation_count]
+set cap_over  [sta::max_capacitance_violation_count]
+puts "Pins over the slew limit: $slew_over, over the capacitance limit: $cap_over"
+if {$slew_over == 0 && $cap_over == 0} {
+  puts "Slew ECO: nothing to repair"
+  write_db $build_dir/5_4_slew.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair and incremental route
+# ----------------------------------------------------------------------------
+set masters [cell_masters]
+set before  [net_signatures]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock  $min_clock_layer-$max_routing_layer
+build_placer_grid
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+legalize_new $masters
+puts "Nets touched: [unroute_touched $before]"
+global_route -end_incremental
+
+file delete -force $build_dir/reports/5_4_slew_drc.rpt
+detailed_route \
+  -output_drc $build_dir/reports/5_4_slew_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+set markers [drc_markers $build_dir/reports/5_4_slew_drc.rpt]
+puts "Slew ECO route: $markers DRC markers"
+
+write_db $build_dir/5_4_slew.odb
+if {$markers > 0} {
+  utl::error FLW 122 "Slew ECO route left $markers DRC markers, see $build_dir/reports/5_4_slew_drc.rpt"
+}

@@ -19,6 +19,7 @@ include flow/part/part.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include eco/kit.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and checks outside the flow

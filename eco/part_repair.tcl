@@ -1,0 +1,128 @@
+# ============================================================================
+# part_repair.tcl : timing repair with the raised wire capacitance
+# ============================================================================
+source eco/part_session.tcl
+
+# ----------------------------------------------------------------------------
+# Updated Liberty and parasitics
+# ----------------------------------------------------------------------------
+set flow_corners {SS TT FF}
+suppress_message STA 1212
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  foreach lib $cell_libs($corner) {
+    read_liberty -corner $corner $update_dir/lib/[file tail $lib]
+  }
+  foreach lib $macro_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $eco_dir/1_withdrawn.odb
+source $update_dir/setRC.tcl
+set_dont_use [get_lib_cells -quiet $dont_use_cells]
+
+# Extracted with the raised rules, the same file at every corner. It is
+# read before the SDC too, as sign-off reads it, since the mean clock
+# arrival that the port budgets count from then includes the wires: read
+# after it only, the inputs into hold_data met setup by 14 ps where
+# sign-off's order missed by 1.4 ps.
+proc read_parasitics {} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::eco_dir/1_withdrawn.spef
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+source $sdc_file
+read_parasitics
+
+proc write_summary {file} {
+  set lines [lmap corner $::flow_corners {
+    format "%s setup_wns_ps %.2f tns_ps %.2f hold_wns_ps %.2f" $corner [sta::worst_slack -max -corner $corner] \
+      [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
+  }]
+  lappend lines [format "slew_violations %d cap_violations %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  set handle [open $file w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap corner $::flow_corners { sta::worst_slack -min -corner $corner }]]
+}
+
+write_summary $report_dir/2_repair_before.txt
+
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+# Flavor swaps first, as in the partition flow's own ECO. Sizing follows
+# only where they fall short, and buffering only where sizing does.
+set setup_margin 5.0
+set hold_margin  2.0
+swap_flavors max {R L L SL} $setup_margin $hold_margin -own_slack 0 \
+  -keep_cells {SDF*} -keep_instances {clkbuf* delaybuf* clkload*}
+
+if {[sta::worst_slack -max -corner SS] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
+}
+if {[sta::worst_slack -max -corner SS] < 0} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# Slower flavors on failing hold paths, then delay cells. The kit's ban on
+# small sizes bars the HB delay cells, so repair gets them back in the
+# primary flavor.
+if {[worst_hold] < 0} {
+  swap_flavors min {SL L L R} $hold_margin $setup_margin
+}
+if {[worst_hold] < 0} {
+  set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_primary]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  set_dont_use $delay_cells
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+
+# ----------------------------------------------------------------------------
+# Reports and checkpoint
+# ----------------------------------------------------------------------------
+write_summary $report_dir/2_repair_after.txt
+report_checks -path_delay max -corner SS -group_path_count 10 -format end > $report_dir/2_repair_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -format end > $report_dir/2_repair_hold.rpt
+
+set changed 0
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "Repair: $changed instances with another master, $added added, [expr {[dict size $masters] + $added - [llength [[ord::get_db_block] getInsts]]}] removed"
+
+write_db $eco_dir/2_repair.odb
+foreach corner $flow_corners {
+  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+    utl::error FLW 201 "timing still fails at $corner after repair, see $report_dir/2_repair_after.txt"
+  }
+}

@@ -1,0 +1,158 @@
+# ============================================================================
+# part_route.tcl : new and resized cells placed, touched nets routed
+# ============================================================================
+source eco/part_session.tcl
+
+read_db $eco_dir/2_repair.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Signed-off cells and nets
+# ----------------------------------------------------------------------------
+set start_cells [dict create]
+set start_nets  [dict create]
+set handle [open $eco_dir/start.tsv]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+if {[lindex $lines end] ne "end"} {
+  utl::error FLW 210 "$eco_dir/start.tsv is unfinished"
+}
+foreach line $lines {
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    inst { dict set start_cells [lindex $fields 1] [footprint [lindex $fields 2]] }
+    net  { dict set start_nets [lindex $fields 1] [lrange $fields 2 end] }
+  }
+}
+
+# New cells and cells of another footprint move; a flavor swap keeps the
+# footprint and pins, so the cell and its wires stay
+set placing [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [physical_only $master]} {
+    continue
+  }
+  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [footprint [$master getName]]} {
+    dict set placing $name $inst
+  }
+}
+
+proc touched_nets {} {
+  global block start_nets placing
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $placing [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set touched [touched_nets]
+puts "Cells to place: [dict size $placing]; nets touched: [llength $touched]"
+if {[dict size $placing] == 0 && [llength $touched] == 0} {
+  puts "No cell to place and no net touched: the signed-off routing stands"
+  write_db $eco_dir/3_route.odb
+  exit
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.05
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Room for the cells to place
+# ----------------------------------------------------------------------------
+# Fill and decap around each cell are taken out, 5 um either side in its
+# row and the rows next to it; the final stage fills the gaps again
+set reach [expr {5 * $dbu}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    dict lappend fill_by_row [lindex [$inst getLocation] 1] $inst
+  }
+}
+set removed 0
+dict for {name inst} $placing {
+  set box [$inst getBBox]
+  foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $fill_by_row $row_y]} {
+      continue
+    }
+    set kept {}
+    foreach fill [dict get $fill_by_row $row_y] {
+      set fill_box [$fill getBBox]
+      if {[$fill_box xMax] > [$box xMin] - $reach && [$fill_box xMin] < [$box xMax] + $reach} {
+        odb::dbInst_destroy $fill
+        incr removed
+      } else {
+        lappend kept $fill
+      }
+    }
+    dict set fill_by_row $row_y $kept
+  }
+}
+puts "Fill and decap cells taken out: $removed"
+
+# ----------------------------------------------------------------------------
+# Legal placement, signed-off cells locked
+# ----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $placing [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "Legalizing [dict size $placing] cells with [llength $locked] locked"
+detailed_placement -max_displacement {50 10}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} message]} {
+  utl::error FLW 211 "check_placement failed after legalization: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Route of the touched nets
+# ----------------------------------------------------------------------------
+set touched [touched_nets]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Nets unrouted: [llength $touched]"
+global_route -end_incremental -congestion_report_file $report_dir/3_route_congestion.rpt
+
+set drc_report $report_dir/3_route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+# The router writes its report only when markers are left
+set markers 0
+if {[file exists $drc_report]} {
+  set markers [llength [regexp -all -line -inline {^\s*violation type:.*$} [exec cat $drc_report]]]
+}
+puts "ECO detailed route: $markers markers"
+
+# Written before any extraction, which would drop the router's patches
+write_db $eco_dir/3_route.odb
+if {$markers > 0} {
+  utl::error FLW 212 "ECO route left $markers markers, see $drc_report"
+}

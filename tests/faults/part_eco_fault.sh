@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ============================================================================
+# part_eco_fault.sh : planted faults against the ECO's own checks
+# ============================================================================
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+eco=$1
+derived=$2
+start=$3
+faults=build/part_eco_faults
+threads=${NUM_THREADS:-3}
+rm -rf "$faults"
+mkdir -p "$faults"
+
+status=0
+report() {
+  local name=$1 code=$2 log=$3 says=$4
+  if [ "$code" -ne 0 ] && grep -q -- "$says" "$log"; then
+    echo "FAULT CAUGHT: $name: $(grep -m1 -- "$says" "$log")"
+  else
+    echo "FAULT MISSED: $name (exit $code, see $log)"
+    status=1
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# A withdrawn cell back in, and changes over the limit
+# ----------------------------------------------------------------------------
+for kind in withdrawn changes; do
+  if ! FAULT_KIND=$kind FAULT_ODB=$eco/4_final.odb FAULT_OUT=$faults/$kind.odb \
+         openroad -no_init -no_splash -threads "$threads" -exit tests/faults/part_eco_plant.tcl \
+         > "$faults/$kind.plant.log" 2>&1 \
+     || ! ECO_TABLE_DB=$faults/$kind.odb ECO_TABLE_OUT=$faults/$kind.tsv NUM_THREADS=$threads \
+         openroad -no_init -no_splash -threads "$threads" -exit eco/instances.tcl \
+         > "$faults/$kind.table.log" 2>&1; then
+    echo "FAULT NOT PLANTED: $kind (see $faults)"
+    status=1
+    continue
+  fi
+  python3 eco/eco_check.py --start "$eco/start.tsv" --eco "$faults/$kind.tsv" \
+    --withdrawn "$derived/withdrawn.tsv" > "$faults/$kind.log" 2>&1
+  code=$?
+
+  # Sign-off on the planted copy, only the checks that hold the target
+  case $kind in
+    withdrawn) report withdrawn "$code" "$faults/$kind.log" "MISS  withdrawn cells: 1 instances"
+               checks=structure; item=structure:run ;;
+    changes)   report changes "$code" "$faults/$kind.log" "MISS  changed instances"
+               checks=frozen,placement,goals; item=goals:changed_instances_pct ;;
+  esac
+  signoff run signoff/acl_part_eco.toml -D eco_odb="$faults/$kind.odb" --only "$checks" -j 3 \
+    --out "$faults/signoff_$kind" > "$faults/signoff_$kind.log" 2>&1
+  python3 - "$faults/signoff_$kind/report.json" "$item" > "$faults/signoff_$kind.item" 2>&1 <<'PYTHON'
+import json
+import sys
+check, item = sys.argv[2].split(":")
+for entry in json.load(open(sys.argv[1]))["checks"][check]["items"]:
+    if entry["name"] == item:
+        print(f"sign-off {check}:{item} {entry['status']}: {entry['text']}")
+        sys.exit(0 if entry["status"] in ("fail", "error") else 1)
+print(f"sign-off {check}:{item} not found")
+sys.exit(1)
+PYTHON
+  report "signoff_$kind" $((1 - $?)) "$faults/signoff_$kind.item" "sign-off $item"
+done
+
+# ----------------------------------------------------------------------------
+# The frozen database itself on the updated kit
+# ----------------------------------------------------------------------------
+NUM_THREADS=$threads python3 eco/part_timing.py --db "$start" --spef "$eco/0_start.spef" \
+  --kit-update "$derived" --out "$faults/timing" --judge > "$faults/timing.log" 2>&1
+report frozen_timing $? "$faults/timing.log" "MISS  SS func: setup -"
+
+exit $status

@@ -1,0 +1,58 @@
+# ============================================================================
+# part_eco_plant.tcl : withdrawn cells or extra changes in a copy
+# ============================================================================
+read_db $::env(FAULT_ODB)
+set block [ord::get_db_block]
+
+# Each swap keeps the footprint or shrinks it, so the copy stays legal
+proc plant {from to count} {
+  set master [[ord::get_db] findMaster $to]
+  set planted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$planted == $count} {
+      break
+    }
+    if {[[$inst getMaster] getName] eq $from && [$inst swapMaster $master]} {
+      puts "planted [$inst getName]: $from to $to"
+      incr planted
+    }
+  }
+  if {$planted < $count} {
+    utl::error FLT 1 "only $planted of $count instances of $from planted"
+  }
+}
+
+switch $::env(FAULT_KIND) {
+  withdrawn {
+    plant SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL 1
+  }
+  every_rule {
+    plant SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL 2
+    plant NAND2x1_ASAP7_75t_R NAND2xp33_ASAP7_75t_R 2
+    plant INVx1_ASAP7_75t_R INVxp33_ASAP7_75t_R 1
+    plant AOI21x1_ASAP7_75t_R AOI21xp33_ASAP7_75t_R 1
+  }
+  three_high {
+    plant AO31x2_ASAP7_75t_R AOI31xp67_ASAP7_75t_R 1
+  }
+  changes {
+    # RVT logic cells to LVT, above the limit of 1,569 changed instances on
+    # their own
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {$changed == 1600 || [regexp {^(TAPCELL|FILLER|DECAP)} $name]
+          || ![regexp {^(.*)_R$} $name -> stem]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${stem}_L]
+      incr changed
+    }
+    puts "planted $changed flavor swaps"
+  }
+  default {
+    utl::error FLT 2 "unknown FAULT_KIND $::env(FAULT_KIND)"
+  }
+}
+
+write_db $::env(FAULT_OUT)

@@ -56,8 +56,14 @@ $(PART_ECO)/1_withdrawn.odb: $(PART_ECO)/start.tsv
 $(PART_ECO)/2_repair.odb: $(PART_ECO)/repair.sum
 	$(PART_ECO_RUN) eco/part_repair.tcl 2>&1 | tee $(PART_ECO_LOGS)/2_repair.log
 
+# Up to three attempts, each in a session of its own, since a failed
+# detailed route lists the nets that the next one must route again
 $(PART_ECO)/3_route.odb: $(PART_ECO)/route.sum
-	$(PART_ECO_RUN) eco/part_route.tcl 2>&1 | tee $(PART_ECO_LOGS)/3_route.log
+	rm -f $(PART_ECO)/3_route_access.txt
+	for attempt in 1 2 3; do \
+	  $(PART_ECO_RUN) eco/part_route.tcl 2>&1 | tee $(PART_ECO_LOGS)/3_route_$$attempt.log && break; \
+	  grep -q 'FLW-0213' $(PART_ECO_LOGS)/3_route_$$attempt.log || exit 1; \
+	done; test -f $@
 
 $(PART_ECO)/4_final.odb: $(PART_ECO)/final.sum
 	$(PART_ECO_RUN) eco/part_final.tcl 2>&1 | tee $(PART_ECO_LOGS)/4_final.log

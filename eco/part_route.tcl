@@ -40,15 +40,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The router stopped about ten minutes in with DRT-1231 (a pin without an
+# access point) on a scan flop's SE pin, on a net that no step here had
+# touched; a second route in the same session then left thousands of
+# markers. A failed attempt therefore lists such nets, and the next one, in
+# a new session, routes them again with the touched nets.
+set access_file $eco_dir/3_route_access.txt
+set access_nets {}
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set access_nets [split [string trim [read $handle]] \n]
+  close $handle
+}
+
 proc touched_nets {} {
-  global block start_nets placing
+  global block start_nets placing access_nets
   set nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
-    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]
+                       || $name in $access_nets}]
     foreach iterm [$net getITerms] {
       if {[dict exists $placing [[$iterm getInst] getName]]} {
         set touched 1
@@ -142,7 +156,21 @@ global_route -end_incremental -congestion_report_file $report_dir/3_route_conges
 
 set drc_report $report_dir/3_route_drc.rpt
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  # The router prints the database's own names, escapes included
+  set handle [open $access_file a]
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts $handle [[$iterm getNet] getName]
+    }
+  }
+  close $handle
+  utl::error FLW 213 "ECO detailed route failed: $message; nets without pin access listed in $access_file"
+}
 
 # The router writes its report only when markers are left
 set markers 0

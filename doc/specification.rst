@@ -979,3 +979,74 @@ The ECO's limits at each level are given below for run top_15.
    acl_part    26,158              at most 1,569
    acl_top     21,484              at most 1,289
    ==========  ==================  ==================================
+
+16.4 Partition ECO
+------------------
+
+The partition's ECO starts from its signed-off database and writes its own
+in a build folder of its own, so the frozen flow and its database stay as
+they are. It runs in the four OpenROAD stages listed below, on the updated
+Liberty of the three corners, the ECO's dont-use list and the parasitics of
+the raised extraction rules.
+
+.. table:: Partition ECO stages
+
+   ===============  ==============================================================
+   Stage            Work
+   ===============  ==============================================================
+   withdrawn cells  Each withdrawn instance becomes the nearest allowed cell of
+                    the same function: the same function name, drive variant
+                    and signal pins, the nearest drive at or above its own, then
+                    its own flavor before LVT, RVT and SLVT. An instance without
+                    such a cell stops the stage.
+   repair           Setup at SS by flavor swaps to a margin of 5 ps, each swap
+                    undone where hold at FF falls below both its value before
+                    and 2 ps. Sizing, and then buffering, only while setup
+                    still misses. Hold by slower flavors and then delay cells,
+                    slew and capacitance by ``repair_design``, each only where a
+                    limit is broken.
+   route            New cells and cells of another footprint are legalized with
+                    every other cell locked, in gaps opened by taking fill and
+                    decap out 5 um around them. Only the nets whose pins changed
+                    or whose cells moved are unrouted and routed again
+                    (incremental global route, then detailed route). A pin that
+                    the router finds without access adds its net to the next of
+                    at most three attempts. With no such cell or net the
+                    signed-off routing stands.
+   final            Fill in the opened gaps, supplies, placement check, database,
+                    DEF, netlist, raised extraction and GDS.
+   ===============  ==============================================================
+
+Flavor swaps never take a flop or latch into SLVT, and scan flops, clock
+gates and clock-tree cells keep their flavor, as in the partition flow's
+own ECO. A swap changes neither footprint nor pins, so a swapped cell stays
+in place with its wires. The repair session reads the parasitics before
+and after the SDC, as sign-off does, because the mean clock arrival that the
+port budgets count from then includes the wires. Read after the SDC only,
+input paths that sign-off fails were seen to pass.
+
+The ECO's targets and the checks that judge them are listed below. Sign-off
+gives no figure for withdrawn cells, so that target has no goal of its own.
+Its structure check stops on any cell that the updated Liberty lacks.
+
+.. table:: Partition ECO targets
+
+   ====================  ========================  =================================================
+   Target                Limit                     Judged by
+   ====================  ========================  =================================================
+   changed instances     under 6% of the start's   ``make part-eco-check`` against the start, and
+                         logic instances           sign-off's goal ``changed_instances_pct``: added,
+                                                   removed and resized cells of its frozen check over
+                                                   the placed cells less added plus removed
+   withdrawn cells       none                      ``make part-eco-check``, and sign-off's structure
+                                                   check through the updated Liberty
+   timing, electrical    sign-off's limits         ``make part-eco`` (every corner and mode) and
+                                                   sign-off with the updated corners
+   layout                unchanged outline, pins,  sign-off's frozen check against the start
+                         pin order, placement,
+                         ports, clock tree, logic
+   ====================  ========================  =================================================
+
+``make part-eco-fault`` plants a withdrawn cell and 1,600 extra flavor
+swaps in copies of the ECO database, and times the frozen database on the
+updated kit, to show each check failing.

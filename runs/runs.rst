@@ -65,7 +65,8 @@ hand-off views and their read-back), common_steps.rst (the flow steps
 shared by both levels, run again to the same databases) and targets.rst
 (epoch loop, port budgets, utilization band and sizes on run top_15).
 kit_update_estimate.rst gives the cost of the kit update on the signed-off
-levels. The figures of every sign-off run made with ``--record`` stand in
+levels, and part_eco.rst the partition's ECO on the updated kit (run
+part_eco_1, signed off with ``signoff/acl_part_eco.toml``). The figures of every sign-off run made with ``--record`` stand in
 signoff.csv.
 
 Flow checks

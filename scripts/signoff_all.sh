@@ -65,6 +65,10 @@ step gate_probe     make gate-probe
 step kit_update     make kit-update-check
 step kit_estimate   make kit-update-estimate
 
+# Partition ECO on the updated kit, from the partition built above
+step part_eco       make part-eco part-eco-timing NUM_THREADS="$threads"
+step part_eco_signoff  signoff run signoff/acl_part_eco.toml -j "$threads" --out build/signoff/acl_part_eco
+
 echo
 grep -h "^SIGNOFF" build/signoff/acl_part/*.log build/signoff/acl_top/*.log 2>/dev/null | head -2
 if [ "$failed" -gt 0 ]; then

@@ -90,9 +90,9 @@ cell added, removed or moved, no net rerouted), and its goal
 
    SIGNOFF PASS acl_part_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
-Lock was not applicable because this worktree has no ``../shared/lock``,
-and record because this first run wrote its 17 figures to
-``runs/signoff.csv``.
+Lock was not applicable because the locked files that sign-off compares
+with were not present beside this checkout, and record because this first
+run wrote its 17 figures to ``runs/signoff.csv``.
 
 3. Faults
 =========

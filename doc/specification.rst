@@ -444,6 +444,38 @@ path. None may become SLVT, because the kit update of section 16 withdraws
 the SLVT flops. Clock gates stay LVT, and the kit's stock ban on ``*xp*``
 cells stays in place.
 
+11.1 Clock distribution
+-----------------------
+
+The ``clk`` port sits at the west end of the spine. A trunk of BUFx12
+repeaters at most 100 um apart runs along the spine to the middle of the
+die and on towards the east column, and repeaters past the last load are
+removed. At the middle a small H-tree feeds the eight partition clock pins,
+which face the spine in four columns: a root, two branch buffers and a leaf
+buffer between the north and south pin of each column.
+
+The top's own registers are clocked by trees built from the floorplan.
+Each clock net (the ungated net and the output of each clock gate) is cut
+across the longer side of its sinks' bounding box until every leaf holds at
+most 16 sinks within a half-perimeter of 30 um, and a BUFx8 drives each
+leaf. BUFx12 branch points of fan-out four join the leaves. They are cut by
+count, so that every leaf lies the same number of buffers below its root,
+and each sits at the centre of what it drives. From the lowest branch
+points up, a subtree that arrives early against its siblings gets BUFx4
+delay buffers at its input. A clock gate drives one buffer beside it, which
+feeds the gate's tree and any gate behind it. The ungated tree and the
+top-level gates hang on the nearest trunk repeater.
+
+A partition clocks its registers its own insertion delay after its pin
+(299 ps at SS in the views), and the top's registers are set to that
+arrival. The hub gate's group, the largest, sets the target for the other
+groups, which get delay chains ahead of their gates. A chain ahead of the
+top's trees or ahead of the partition feed then brings the top's mean
+arrival within half a stage (13 ps at SS) of the partitions'. The clock
+tree check across the hierarchy holds every boundary path to the 158 ps of
+section 12.4, late launch against early capture with the 5% derates on the
+whole clock path.
+
 12. Floorplan
 =============
 

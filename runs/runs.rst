@@ -119,6 +119,10 @@ top_13   acl_top  routing, stopped        -28.0   -       +14.6    0         (13
 top_14   acl_top  routed, ECO, GDS        +14.3   0       +12.2    0         0     2,857     9f30549 (14)
 top_15   acl_top  signed off              +22.2   0       +5.2     0         0     3,332     7a24de4 (15)
 clean_1  both     signed off              +22.2   0       +5.2     0         0     3,332     9ad59b0 (16)
+top_16a  acl_top  routed, slew miss       +30.4   0       +10.1    0         0     3,357     e66ead9 (17)
+top_16b  acl_top  routed, not kept        +29.6   0       +3.4     0         0     -         - (18)
+top_16   acl_top  signed off              +30.4   0       +10.1    0         0     3,357     8a36598 (19)
+clean_2  both     stopped in top route    -       -       -        0         -     -         e66ead9 (20)
 =======  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -144,15 +148,23 @@ from the committed files, with the shift-mode hold, slew and clock-slew
 repair before the only detailed route and the ECO on the routed top; timing
 is sign-off's, and the partition rebuilt in the same run repeated run
 part_16's sign-off figures exactly. (16) ``make signoff`` from a clean
-clone, both levels, every database equal to run top_15's.
+clone, both levels, every database equal to run top_15's. (17) the top's
+register trees built by geometry, from run top_15's placed database; the
+clock tree check across the hierarchy passes, sign-off fails on 3 pins
+over the slew limit; (18) a 35% slew margin in the ECO route, 5 pins
+over; (19) run top_16a with the slew stage after the flavor swaps;
+timing is sign-off's; (20) stopped after its partition (byte-equal to
+run top_15's, signed off) and its top's detailed route (byte-equal to
+run top_16's).
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
 and top_6), top_7_region_resets.rst (run top_7),
 top_8_scan_tree.rst (runs top_8 to top_10), top_11_route.rst (run
 top_11), top_12_track_grid.rst (run top_12) and top_14_route.rst (runs
-top_13 and top_14), top_15_rebuild.rst (run top_15) and
-clean_1_make_signoff.rst (run clean_1). The picture
+top_13 and top_14), top_15_rebuild.rst (run top_15),
+clean_1_make_signoff.rst (run clean_1) and top_16_clock_tree.rst (runs
+top_16a, top_16b, top_16 and clean_2). The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
 same timing figures up to global route).
 

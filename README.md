@@ -23,47 +23,39 @@ partition is in `runs/part_place.png`.
 
 ## Status
 
-Both levels have been built to GDS from the committed files in one run
-(run top_15, flow commit 7a24de4) and each has passed a whole sign-off run
-on that build: `SIGNOFF PASS acl_part` (28 checks passed; the partition
-flow repeated run part_16's figures exactly) and `SIGNOFF PASS acl_top`
-(30 checks passed, every corner and both modes). The figures of both runs
-are in `runs/signoff.csv`. The own checks across the hierarchy ran on the
-routed levels and sign-off's parasitics and voltage files: flat timing
-passes (setup +5.02 ps at SS, hold +5.18 ps at FF over all eight copies),
-the IR drop of top and partition added per rail, the level targets, idle
-power and scan shift through every chain pass, and the clock tree across
-the hierarchy misses its 158 ps boundary budget on 12 pins at SS (worst
-189.5 ps), while flat timing of those paths passes. That miss stands in
-`signoff/pending` with its figure. The idle-power check also requires
-every clock gate to pass no edge in the idle window, and so catches a
-partition root gate held open, which the ratio alone had missed on the
-placed partition (`runs/idle_power.rst`).
+The partition was built and signed off in run top_15 (`SIGNOFF PASS
+acl_part`) and repeated byte for byte from a clean clone in runs clean_1
+and clean_2 (clean_2: `SIGNOFF PASS acl_part`, 30 checks, with the locked
+die-area goal). The top was rebuilt in run top_16 with register trees
+built from the floorplan (specification section 11.1) and a slew stage
+after the flavor swaps, and signed off: `SIGNOFF PASS acl_top` (29 checks,
+setup +30.4 ps at SS, hold +10.1 ps at FF, clock slew 32.2 ps at TT), its
+figures recorded in `runs/signoff.csv` (`runs/top_16_clock_tree.rst`). On
+run top_16 the own checks pass: the clock tree across the hierarchy (worst
+141.9 ps at SS and 108.2 ps at FF against 158 ps, was 189.5 ps on 12 pins),
+flat timing (setup +5.02 ps, hold +8.99 ps across boundaries), IR drop per
+rail (1.38% VDD, 1.52% VSS), level targets (no SLVT flop), scan shift, the
+epoch loop (+300.0 ps at SS), the port budgets, the sizes and idle power
+(2.86% partition, 4.87% block, no gate open in idle). The four-state check,
+the gate probe and the kit check passed on run top_16a, which differs from
+run top_16 by the slew stage's 3 buffers.
+`signoff/pending` is empty.
 
-`make signoff` (every level to GDS, both sign-off runs and the own checks)
-ran from a clean clone of commit 9ad59b0 in 4 hours 19 minutes at eight
-threads (run clean_1, `runs/clean_1_make_signoff.rst`). Both levels passed
-sign-off again (`SIGNOFF PASS acl_part`, 29 checks; `SIGNOFF PASS
-acl_top`, 31 checks), every own check passed but the listed clock-tree
-miss, and every database came out byte for byte equal to run top_15's.
-`make handoff` writes the hand-off views of
-both levels (GDS, LEF, Liberty of both modes at three corners, netlist,
-SPEF, SDC of both modes) and reads them back; on run top_15's build they
-time at the sign-off figures (`runs/handoff.rst`). The read-back found one
-clock repeater of the top with no load (`part_clock_east_3`), listed there
-as a weakness. The kit-update ECO is not done. `make kit-update` derives
-the updated kit into the build folder, and on run top_15's databases the
-raised capacitance takes the partition's setup at SS to -13.66 ps on 17
-endpoints and three of the top's clock pins to 60.27 ps at TT. The ECO is
-estimated at 17 to 233 changed instances on the partition and 6 on the top
-(`runs/kit_update_estimate.rst`).
+Run top_16 was made by the flow's stage commands from run top_15's placed
+database, not by `make signoff` from a clean clone. Run clean_2 (commit
+e66ead9) repeated run top_16's top byte for byte up to the detailed route
+and was stopped there when the slew miss was found, so a clean-checkout
+`make signoff` of the current commit is still to be run. It now also runs
+the partition's kit-update ECO and its sign-off.
 
-The flavor swaps now keep every flop and latch out of SLVT, and the level
-targets fail on any SLVT sequential cell. The top of run top_15 has 5 SLVT
-scan flops from its setup swaps, so `make level-targets` fails on it until
-the top is rebuilt (listed in `signoff/pending`). The partition's ECO gives
-the same database with the rule (*Flow steps shared by both levels*,
-section 4).
+The kit-update ECO of the partition is built (`make part-eco`,
+`runs/part_eco.rst`): no withdrawn instance, 213 flavor swaps (0.81% of
+instances) take setup at SS on the updated kit from -13.66 ps to +7.20 ps,
+and `signoff/acl_part_eco.toml` gives `SIGNOFF PASS acl_part_eco`. On run
+top_16a the updated kit leaves the top at +18.3 ps setup at SS and 33.7 ps
+clock slew at TT, with an estimated 9 changed instances
+(`runs/kit_update_estimate.rst` holds run top_15's figures). The top's ECO
+and the hand-off of the ECO build are not done.
 
 **RTL freeze.** The RTL is frozen at commit 3f82d9c, the RTL that both
 signed-off levels were built from. A later change to `rtl/` needs a reason
@@ -76,32 +68,34 @@ measured figure, with the run and commit that produced it. Partition
 figures are from the whole sign-off run of partition run 16, repeated
 exactly by the rebuild of run top_15 (the routed database after its ECO),
 with extracted parasitics and the memory's typical-only view derated by
-10%. Top figures are from the whole sign-off run of run top_15. A dash
+10%. Top figures are from the whole sign-off run of run top_16 where the run column says so, else of run top_15. A dash
 means that no run has measured it.
 
 | Target                                   | Limit               | Measured                                    | Run, commit                    |
 |------------------------------------------|---------------------|---------------------------------------------|--------------------------------|
 | Setup at SS, partition (909 ps)          | WNS >= 0            | +5.0 ps, routed, sign-off                   | part run 16, 30a7265           |
 | Hold at FF, partition                    | >= 0                | +10.1 ps, routed, sign-off                  | part run 16, 30a7265           |
-| Setup at SS, top (909 ps)                | WNS >= 0            | +22.2 ps, routed, sign-off                  | top_15, 7a24de4                |
-| Hold at FF, top                          | >= 0                | +5.2 ps, routed, sign-off                   | top_15, 7a24de4                |
-| Key input budget (360 ps)                | slack >= 0          | +66.6 ps setup at SS, +5.2 ps hold at FF    | top_15, 0898fe8                |
-| Result output budget (410 ps)            | slack >= 0          | +254.2 ps setup at SS, +40.9 ps hold at FF  | top_15, 0898fe8                |
-| Register port budget (2.0 ns in and out) | slack >= 0          | in +1,666.5 ps setup, +21.0 ps hold; out +1,757.5 ps setup, +71.6 ps hold | top_15, 0898fe8 |
+| Setup at SS, top (909 ps)                | WNS >= 0            | +30.4 ps, routed, sign-off                  | top_16, 8a36598                |
+| Hold at FF, top                          | >= 0                | +10.1 ps, routed, sign-off                  | top_16, 8a36598                |
+| Clock arrival between levels             | <= 158 ps           | 141.9 ps at SS, 108.2 ps at FF (clock tree check) | top_16, 8a36598          |
+| Clock-pin slew at TT, top                | <= 60 ps            | 32.2 ps (was 57.9 ps in top_15)             | top_16, 8a36598                |
+| Key input budget (360 ps)                | slack >= 0          | +59.4 ps setup at SS, +20.2 ps hold at FF   | top_16, 8a36598                |
+| Result output budget (410 ps)            | slack >= 0          | +277.3 ps setup at SS, +36.8 ps hold at FF  | top_16, 8a36598                |
+| Register port budget (2.0 ns in and out) | slack >= 0          | in +1,663.0 ps setup, +18.6 ps hold; out +1,755.9 ps setup, +69.8 ps hold | top_16, 8a36598 |
 | Lookup slots (bench workload)            | >= 99.9 %           | 100.0 %                                     | partition sign-off, a1e90ec    |
 | Lookup latency                           | <= 40 cycles        | 36 cycles                                   | partition sign-off, a1e90ec    |
-| Epoch loop in one cycle                  | one cycle           | +310.8 ps setup at SS, worst of 9 loop paths, routed; drain at the last retire 53 times in 12 bench runs, no miss | top_15, 0898fe8 and f4008e4 |
+| Epoch loop in one cycle                  | one cycle           | +300.0 ps setup at SS, worst of 9 loop paths, routed; drain at the last retire 53 times in 12 bench runs, no miss | top_16, 8a36598 and f4008e4 |
 | SLVT share                               | <= 25 % of cells    | 3.2 % partition, 0.6 % top, 3.0 % whole (routed) | top_15, 7a24de4           |
 | Partition utilization                    | 52.15 to 54.00 %    | 53.04 % synthesized cells, taps, macros; 54.84 % placed and 57.49 % routed with inserted cells, as figures | top_15, 4f569ff |
 | Channels between partitions              | <= 12 um            | 7.56 and 10.80 um                           | top_7, 6b76f0d                 |
 | Idle standard-cell power vs full load    | <= 15 %             | 2.86 % partition, 4.85 % block (routed)     | top_15, 7a24de4                |
 | Static IR drop, partition                | <= 1.0 % (of 2.5 %) | 0.31 % (2.18 mV)                            | part run 16, 30a7265           |
-| Static IR drop, top plus partition       | <= 2.5 % per rail   | 1.38 % VDD, 1.52 % VSS (sign-off voltages)   | top_15, 7a24de4                |
+| Static IR drop, top plus partition       | <= 2.5 % per rail   | 1.38 % VDD, 1.52 % VSS (sign-off voltages)   | top_16, 8a36598                |
 | Partition clock latency and skew (SS)    | -                   | 318 ps, skew 48 ps                          | part run 16, 30a7265           |
 | Partition power, workload (TT)           | -                   | 23.2 mW, memories 17.6 mW                   | part run 16, 30a7265           |
 | Partition cells (plan 26,200)            | estimate            | 19,090 synthesized, 20,966 placed, 26,158 signed off | top_15, 4f569ff      |
-| Top cells (plan 21,500)                  | estimate            | 12,064 synthesized, 13,905 placed, 21,484 signed off | top_15, 4f569ff      |
-| Block cells (plan 231,000)               | estimate            | 230,748 signed off, 43,266 of them hold cells | top_15, 4f569ff             |
+| Top cells (plan 21,500)                  | estimate            | 12,064 synthesized, 13,905 placed, 21,339 signed off | top_16, 8a36598      |
+| Block cells (plan 231,000)               | estimate            | 230,603 signed off (top_15: 230,748)        | top_16, 8a36598                |
 | Mutants, partition (sign-off draw)       | 26 of 30, 14 of 20  | 29 of 30, 20 of 20                          | CI rehearsal, 023c65d          |
 | Coverage, lines and branches, partition  | 90 %                | 100 % lines, 100 % branches                 | CI rehearsal, 023c65d          |
 | Mutants, top (sign-off draw)             | 26 of 30, 14 of 20  | 27 of 30, 18 of 20                          | CI rehearsal, 023c65d          |

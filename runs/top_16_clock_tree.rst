@@ -118,8 +118,15 @@ and routes only their nets again, incrementally. On run top_16a's
 database it inserted 3 buffers, touched 6 nets and routed them to no
 marker in 9.5 minutes. Run top_16 is run top_16a with that stage.
 
-5. Not run
-==========
+5. Checks of the new stages, and what was not run
+=================================================
+
+The two stops of the tree builder were seen to fail on planted faults in
+a scratch copy, on run top_15's placed database: the last leaf cluster of
+each net left out stops it with FLW-0085 (88 of 91 sinks of ``clk`` in
+leaves), and one register's clock pin taken off after the trees with
+FLW-0086. The slew stage's stop on router markers (FLW-0122) was not tried.
+
 
 Run top_16 was not made from a clean checkout. Its stages were run
 directly, with the commands of ``flow/top.mk``, from run top_15's placed

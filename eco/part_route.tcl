@@ -172,11 +172,7 @@ if {$failed} {
   utl::error FLW 213 "ECO detailed route failed: $message; nets without pin access listed in $access_file"
 }
 
-# The router writes its report only when markers are left
-set markers 0
-if {[file exists $drc_report]} {
-  set markers [llength [regexp -all -line -inline {^\s*violation type:.*$} [exec cat $drc_report]]]
-}
+set markers [drc_markers $drc_report]
 puts "ECO detailed route: $markers markers"
 
 # Written before any extraction, which would drop the router's patches

@@ -151,3 +151,16 @@ proc swap_flavors {check order margin guard_margin args} {
   }
   puts "Flavor swaps on $check paths: $kept kept, $undone undone"
 }
+
+# ----------------------------------------------------------------------------
+# Markers left by the detailed router, from its report
+# ----------------------------------------------------------------------------
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $markers
+}

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/top/settings.tcl
 source flow/common/openroad.tcl
+source flow/common/steps.tcl
 source flow/top/procs.tcl
 
 read_db $build_dir/5_1_pre.odb
@@ -36,12 +37,7 @@ detailed_route \
 # ----------------------------------------------------------------------------
 # Violations and checkpoint
 # ----------------------------------------------------------------------------
-set markers 0
-if {[file exists $build_dir/reports/5_route_drc.rpt]} {
-  set handle [open $build_dir/reports/5_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
+set markers [drc_markers $build_dir/reports/5_route_drc.rpt]
 set handle [open $build_dir/reports/5_route_summary.txt w]
 puts $handle "drc_markers $markers"
 close $handle

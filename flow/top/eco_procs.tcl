@@ -202,16 +202,3 @@ proc split_clock_nets {limit reach master} {
   }
   return $added
 }
-
-# ----------------------------------------------------------------------------
-# Markers left by the detailed router
-# ----------------------------------------------------------------------------
-proc drc_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set handle [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $markers
-}

@@ -16,6 +16,7 @@
 source flow/top/settings.tcl
 set flow_corners {SS TT FF}
 source flow/common/openroad.tcl
+source flow/common/steps.tcl
 source flow/top/procs.tcl
 source flow/top/eco_procs.tcl
 

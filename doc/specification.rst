@@ -433,10 +433,10 @@ The main paths are estimated at SS as listed below.
    epoch loop                                    about 200 ps
    ============================================  ====================================
 
-On the signed-off top of run top_15 the epoch loop's register paths keep
-at least 310.8 ps of setup slack at SS (``commit_request`` to
-``live_count``), and ``key_valid`` reaches the epoch counters with 66.6 ps
-to spare within its 360 ps budget.
+On the signed-off top of run top_16 the epoch loop's register paths keep
+at least 300.0 ps of setup slack at SS (the retire path into the
+counters), and ``key_valid`` reaches the epoch counters with 59.4 ps to
+spare within its 360 ps budget.
 
 SLVT cells may make up at most 25% of instances, and LVT is unrestricted.
 Flops and latches are LVT, and the ECO may turn one to RVT to slow a hold

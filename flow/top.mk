@@ -223,10 +223,16 @@ $(TOP_BUILD)/top_place.png: $(TOP_BUILD)/3_place.odb flow/top/picture.tcl flow/t
 	  $(OPENROAD) flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
 	python3 flow/top/picture.py $(TOP_BUILD)/top_place.txt $@
 
+# Clock cells of the routed top by their role
+$(TOP_BUILD)/top_clock.png: $(TOP_BUILD)/6_final.odb flow/top/picture.tcl flow/top/picture.py
+	PICTURE_CLOCK=1 PICTURE_DB=$< PICTURE_DUMP=$(TOP_BUILD)/top_clock.txt \
+	  $(OPENROAD) flow/top/picture.tcl > $(TOP_LOGS)/picture_clock.log 2>&1
+	python3 flow/top/picture.py $(TOP_BUILD)/top_clock.txt $@
+
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-pre top-route top-eco top-final top-gds top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-pre top-route top-eco top-final top-gds top-picture top-clock-picture top-clean
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
@@ -238,9 +244,10 @@ top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-picture: $(TOP_BUILD)/top_place.png
+top-clock-picture: $(TOP_BUILD)/top_clock.png
 
 top-clean:
 	rm -rf $(TOP_BUILD)
 
 HELP_TARGETS += top-synth top-floorplan top-place top-cts top-grt top-pre top-route top-eco top-final top-gds \
-                top-picture top-clean
+                top-picture top-clock-picture top-clean

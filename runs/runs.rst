@@ -164,7 +164,8 @@ top_8_scan_tree.rst (runs top_8 to top_10), top_11_route.rst (run
 top_11), top_12_track_grid.rst (run top_12) and top_14_route.rst (runs
 top_13 and top_14), top_15_rebuild.rst (run top_15),
 clean_1_make_signoff.rst (run clean_1) and top_16_clock_tree.rst (runs
-top_16a, top_16b, top_16 and clean_2). The picture
+top_16a, top_16b, top_16 and clean_2). The picture top_16_clock.png shows
+run top_16's clock cells (``make top-clock-picture``). The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
 same timing figures up to global route).
 

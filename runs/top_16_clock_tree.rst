@@ -66,6 +66,12 @@ Without it the top spans 680.9 to 745.3 ps. The tree added 30 delay
 buffers inside the trees and 136 in the group balance, and the top's clock
 power rose from 2.53 to 3.20 mW.
 
+The picture top_16_clock.png (``make top-clock-picture``, written by
+flow/top/picture.py from run top_16's routed database) shows the clock
+cells by their role: tree buffers red, delay buffers orange, the trunk
+and partition feed blue, clock gates green, the one split buffer purple,
+other cells grey.
+
 3. Clock arrival per group
 ==========================
 

@@ -21,6 +21,11 @@ COLOURS = {
     "pair_2_5": (140, 86, 75),
     "pair_3_4": (227, 119, 194),
     "reg_port": (23, 190, 207),
+    "feed": (31, 119, 180),
+    "tree": (214, 39, 40),
+    "delay": (255, 127, 14),
+    "split": (148, 103, 189),
+    "gate": (44, 160, 44),
 }
 
 
@@ -69,7 +74,8 @@ def main(dump, output):
         if kind == "block":
             fill(x0, y0, x1, y1, "block_edge")
             fill(x0 + 1, y0 + 1, x1 - 1, y1 - 1, "block")
-    for kind, _, x0, y0, x1, y1 in rows:
+    # Plain cells first, so that marked cells stay visible
+    for kind, _, x0, y0, x1, y1 in sorted(rows, key=lambda row: row[0] != "cell"):
         if kind not in ("block", "region"):
             fill(x0, y0, x1, y1, kind if kind in COLOURS else "cell")
     fill(0, 0, die_width, 0.5, "die")

@@ -22,15 +22,30 @@ foreach region [$block getRegions] {
   }
 }
 
+# With PICTURE_CLOCK set, the clock cells are marked by their role and
+# the other cells are drawn alike
+set clock_roles {^part_clock_ feed ^clock_tree_ tree ^(clock_delay|clock_skew)_ delay ^eco_clkbuf split}
+set clock_picture [expr {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) ne ""}]
+
 foreach inst [$block getInsts] {
   set box  [$inst getBBox]
   set kind cell
+  set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     set kind block
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  } elseif {$clock_picture} {
+    foreach {pattern role} $clock_roles {
+      if {[regexp $pattern [$inst getName]]} {
+        set kind $role
+      }
+    }
+    if {[string match ICG* $master]} {
+      set kind gate
+    }
   } elseif {[$inst getGroup] ne "NULL"} {
     set kind [[$inst getGroup] getName]
-  } elseif {[string match TAPCELL* [[$inst getMaster] getName]]} {
-    continue
   }
   puts $handle [format "%s %s %.3f %.3f %.3f %.3f" $kind [$inst getName] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \

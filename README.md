@@ -85,7 +85,7 @@ means that no run has measured it.
 | Lookup slots (bench workload)            | >= 99.9 %           | 100.0 %                                     | partition sign-off, a1e90ec    |
 | Lookup latency                           | <= 40 cycles        | 36 cycles                                   | partition sign-off, a1e90ec    |
 | Epoch loop in one cycle                  | one cycle           | +300.0 ps setup at SS, worst of 9 loop paths, routed; drain at the last retire 53 times in 12 bench runs, no miss | top_16, 8a36598 and f4008e4 |
-| SLVT share                               | <= 25 % of cells    | 3.2 % partition, 0.6 % top, 3.0 % whole (routed) | top_15, 7a24de4           |
+| SLVT share                               | <= 25 % of cells    | 3.2 % partition, 0.6 % top, 3.0 % whole (routed); no SLVT flop or latch | top_16, 8a36598 |
 | Partition utilization                    | 52.15 to 54.00 %    | 53.04 % synthesized cells, taps, macros; 54.84 % placed and 57.49 % routed with inserted cells, as figures | top_15, 4f569ff |
 | Channels between partitions              | <= 12 um            | 7.56 and 10.80 um                           | top_7, 6b76f0d                 |
 | Idle standard-cell power vs full load    | <= 15 %             | 2.86 % partition, 4.85 % block (routed)     | top_15, 7a24de4                |

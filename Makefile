@@ -20,6 +20,7 @@ include flow/part/part.mk
 -include flow/handoff.mk
 -include eco/kit.mk
 -include eco/eco.mk
+-include eco/top_eco.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and checks outside the flow

@@ -98,6 +98,18 @@ def main():
         print(f"    {name}: {start.get(name, ('-',))[0]} to {eco.get(name, ('-',))[0]}")
 
     # ------------------------------------------------------------------------
+    # Blocks and memories, which never move
+    # ------------------------------------------------------------------------
+    blocks_start = {name: entry for name, entry in start.items() if entry[1] == "block"}
+    blocks_eco = {name: entry for name, entry in eco.items() if entry[1] == "block"}
+    blocks_changed = sorted(name for name in blocks_start.keys() | blocks_eco.keys()
+                            if blocks_start.get(name) != blocks_eco.get(name))
+    print(f"blocks and memories: {len(blocks_start)} in the start, {len(blocks_changed)} moved, "
+          f"swapped, added or removed")
+    for name in blocks_changed[:20]:
+        print(f"    {name}: {blocks_start.get(name, ('-',))} to {blocks_eco.get(name, ('-',))}")
+
+    # ------------------------------------------------------------------------
     # Withdrawn cells
     # ------------------------------------------------------------------------
     found = sorted((name, entry[0]) for name, entry in eco.items() if entry[0] in withdrawn)
@@ -108,6 +120,8 @@ def main():
     misses = []
     if share >= args.limit_pct:
         misses.append(f"changed instances: {changed} of {len(logic_start)}, {share:.3f}%, not under {args.limit_pct:g}%")
+    if blocks_changed:
+        misses.append(f"blocks and memories: {len(blocks_changed)} changed, first {blocks_changed[0]}")
     if found:
         misses.append(f"withdrawn cells: {len(found)} instances, first {found[0][0]} ({found[0][1]})")
     for miss in misses:

@@ -1,7 +1,7 @@
 # ============================================================================
 # instances.tcl : instance and net table of a database
 # ============================================================================
-source eco/part_session.tcl
+source eco/session.tcl
 
 read_db $::env(ECO_TABLE_DB)
 set block [ord::get_db_block]

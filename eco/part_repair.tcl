@@ -1,7 +1,7 @@
 # ============================================================================
 # part_repair.tcl : timing repair with the raised wire capacitance
 # ============================================================================
-source eco/part_session.tcl
+source eco/session.tcl
 
 # ----------------------------------------------------------------------------
 # Updated Liberty and parasitics

@@ -118,14 +118,14 @@ max    = 6
 # sign-off's structure check failing on the same faults.
 [[fault]]
 name    = "withdrawn_cell_back"
-build   = "FAULT_KIND=withdrawn FAULT_ODB=build/part_eco/4_final.odb FAULT_OUT=build/part_eco/4_final.odb openroad -no_init -no_splash -threads 3 -exit tests/faults/part_eco_plant.tcl && ECO_TABLE_DB=build/part_eco/4_final.odb ECO_TABLE_OUT=build/part_eco/final.tsv NUM_THREADS=3 openroad -no_init -no_splash -threads 3 -exit eco/instances.tcl"
+build   = "FAULT_KIND=withdrawn FAULT_ODB=build/part_eco/4_final.odb FAULT_OUT=build/part_eco/4_final.odb openroad -no_init -no_splash -threads 3 -exit tests/faults/eco_plant.tcl && ECO_LEVEL=part ECO_TABLE_DB=build/part_eco/4_final.odb ECO_TABLE_OUT=build/part_eco/final.tsv NUM_THREADS=3 openroad -no_init -no_splash -threads 3 -exit eco/instances.tcl"
 command = "python3 eco/eco_check.py --start build/part_eco/start.tsv --eco build/part_eco/final.tsv --withdrawn build/kit_update/withdrawn.tsv"
 says    = "MISS  withdrawn cells"
 needs   = ["build/part_eco/4_final.odb", "build/part_eco/start.tsv", "build/part_eco/final.tsv"]
 
 [[fault]]
 name    = "changes_over_limit"
-build   = "FAULT_KIND=changes FAULT_ODB=build/part_eco/4_final.odb FAULT_OUT=build/part_eco/4_final.odb openroad -no_init -no_splash -threads 3 -exit tests/faults/part_eco_plant.tcl && ECO_TABLE_DB=build/part_eco/4_final.odb ECO_TABLE_OUT=build/part_eco/final.tsv NUM_THREADS=3 openroad -no_init -no_splash -threads 3 -exit eco/instances.tcl"
+build   = "FAULT_KIND=changes FAULT_ODB=build/part_eco/4_final.odb FAULT_OUT=build/part_eco/4_final.odb openroad -no_init -no_splash -threads 3 -exit tests/faults/eco_plant.tcl && ECO_LEVEL=part ECO_TABLE_DB=build/part_eco/4_final.odb ECO_TABLE_OUT=build/part_eco/final.tsv NUM_THREADS=3 openroad -no_init -no_splash -threads 3 -exit eco/instances.tcl"
 command = "python3 eco/eco_check.py --start build/part_eco/start.tsv --eco build/part_eco/final.tsv --withdrawn build/kit_update/withdrawn.tsv"
 says    = "MISS  changed instances"
 needs   = ["build/part_eco/4_final.odb", "build/part_eco/start.tsv", "build/part_eco/final.tsv"]

@@ -1,5 +1,5 @@
 # ============================================================================
-# part_eco_plant.tcl : withdrawn cells or extra changes in a copy
+# eco_plant.tcl : withdrawn cells, extra changes or a moved block in a copy
 # ============================================================================
 read_db $::env(FAULT_ODB)
 set block [ord::get_db_block]
@@ -49,6 +49,17 @@ switch $::env(FAULT_KIND) {
       incr changed
     }
     puts "planted $changed flavor swaps"
+  }
+  block_moved {
+    # The first block or memory one placement site to the right
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + 54}] $y
+        puts "planted [$inst getName]: moved from $x $y"
+        break
+      }
+    }
   }
   default {
     utl::error FLT 2 "unknown FAULT_KIND $::env(FAULT_KIND)"

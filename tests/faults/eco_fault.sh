@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
 # ============================================================================
-# part_eco_fault.sh : planted faults against the ECO's own checks
+# eco_fault.sh : planted faults against a level's ECO checks
 # ============================================================================
+# Arguments: level (part or top), ECO folder, derived kit, frozen database
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-eco=$1
-derived=$2
-start=$3
-faults=build/part_eco_faults
+level=$1
+eco=$2
+derived=$3
+start=$4
+case $level in
+  part|top) ;;
+  *) echo "eco_fault.sh: level must be part or top, not '$level'"; exit 2 ;;
+esac
+faults=build/${level}_eco_faults
 threads=${NUM_THREADS:-3}
 rm -rf "$faults"
 mkdir -p "$faults"
@@ -25,13 +31,13 @@ report() {
 }
 
 # ----------------------------------------------------------------------------
-# A withdrawn cell back in, and changes over the limit
+# A withdrawn cell back in, changes over the limit, a block moved
 # ----------------------------------------------------------------------------
-for kind in withdrawn changes; do
+for kind in withdrawn changes block_moved; do
   if ! FAULT_KIND=$kind FAULT_ODB=$eco/4_final.odb FAULT_OUT=$faults/$kind.odb \
-         openroad -no_init -no_splash -threads "$threads" -exit tests/faults/part_eco_plant.tcl \
+         openroad -no_init -no_splash -threads "$threads" -exit tests/faults/eco_plant.tcl \
          > "$faults/$kind.plant.log" 2>&1 \
-     || ! ECO_TABLE_DB=$faults/$kind.odb ECO_TABLE_OUT=$faults/$kind.tsv NUM_THREADS=$threads \
+     || ! ECO_LEVEL=$level ECO_TABLE_DB=$faults/$kind.odb ECO_TABLE_OUT=$faults/$kind.tsv NUM_THREADS=$threads \
          openroad -no_init -no_splash -threads "$threads" -exit eco/instances.tcl \
          > "$faults/$kind.table.log" 2>&1; then
     echo "FAULT NOT PLANTED: $kind (see $faults)"
@@ -48,8 +54,10 @@ for kind in withdrawn changes; do
                checks=structure; item=structure:run ;;
     changes)   report changes "$code" "$faults/$kind.log" "MISS  changed instances"
                checks=frozen,placement,goals; item=goals:changed_instances_pct ;;
+    block_moved) report block_moved "$code" "$faults/$kind.log" "MISS  blocks and memories: 1 changed"
+               continue ;;
   esac
-  signoff run signoff/acl_part_eco.toml -D eco_odb="$faults/$kind.odb" --only "$checks" -j 3 \
+  signoff run signoff/acl_${level}_eco.toml -D eco_odb="$faults/$kind.odb" --only "$checks" -j 3 \
     --out "$faults/signoff_$kind" > "$faults/signoff_$kind.log" 2>&1
   python3 - "$faults/signoff_$kind/report.json" "$item" > "$faults/signoff_$kind.item" 2>&1 <<'PYTHON'
 import json
@@ -68,7 +76,13 @@ done
 # ----------------------------------------------------------------------------
 # The frozen database itself on the updated kit
 # ----------------------------------------------------------------------------
-NUM_THREADS=$threads python3 eco/part_timing.py --db "$start" --spef "$eco/0_start.spef" \
+# The frozen partition misses setup at SS on the updated kit; the frozen top
+# meets it (run top_16a's estimate), so the timing judge's fault is the
+# partition's at either level
+if [ "$level" = top ]; then
+  exit $status
+fi
+NUM_THREADS=$threads python3 eco/timing.py --db "$start" --spef "$eco/0_start.spef" \
   --kit-update "$derived" --out "$faults/timing" --judge > "$faults/timing.log" 2>&1
 report frozen_timing $? "$faults/timing.log" "MISS  SS func: setup -"
 

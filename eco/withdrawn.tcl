@@ -1,7 +1,7 @@
 # ============================================================================
-# part_withdrawn.tcl : withdrawn instances swapped for allowed cells
+# withdrawn.tcl : withdrawn instances swapped for allowed cells
 # ============================================================================
-source eco/part_session.tcl
+source eco/session.tcl
 
 read_db $::env(ECO_START)
 set block [ord::get_db_block]

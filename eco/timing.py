@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# part_timing.py : partition timed on the updated kit, every corner and mode
+# timing.py : one level timed on the updated kit, every corner and mode
 # ============================================================================
 import argparse
 import sys
@@ -9,7 +9,8 @@ from pathlib import Path
 
 from estimate import CLOCK_SLEW_PS, CORNERS, MODES, Failure, liberty, openroad, records
 
-SDC = "constraints/acl_part.sdc"
+SDCS = {"part": "constraints/acl_part.sdc", "top": "constraints/acl_top.sdc"}
+VIEWS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 FIELDS = ("setup_wns", "setup_tns", "hold_wns", "setup_failing", "hold_failing", "slew_violations",
           "cap_violations", "clock_slew", "clock_slew_drivers", "unannotated")
 
@@ -20,9 +21,13 @@ def main():
     parser.add_argument("--spef", required=True, help="extracted with the raised rules")
     parser.add_argument("--kit-update", required=True, help="folder of the derived kit")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--level", choices=sorted(SDCS), default="part")
+    parser.add_argument("--views", help="the top's partition views, acl_part_{slow,typical,fast}.lib")
     parser.add_argument("--judge", action="store_true", help="fail on any miss")
     args = parser.parse_args()
     out = Path(args.out)
+    if (args.level == "top") != bool(args.views):
+        parser.error("--views is given with --level top, and only then")
     out.mkdir(parents=True, exist_ok=True)
 
     # One session a corner and mode, one after the other, each read as
@@ -30,7 +35,9 @@ def main():
     start = time.time()
     rows = {}
     try:
-        for path in (Path(args.db), Path(args.spef)):
+        views = {corner: [Path(args.views) / f"acl_part_{VIEWS[corner]}.lib"] if args.views else []
+                 for corner in CORNERS}
+        for path in [Path(args.db), Path(args.spef)] + sum(views.values(), []):
             if not path.exists():
                 raise Failure(f"missing input: {path}")
         libs = liberty(out, Path(args.kit_update))
@@ -39,8 +46,9 @@ def main():
                 result = out / f"{corner}_{mode}.tsv"
                 result.unlink(missing_ok=True)
                 openroad("eco/estimate.tcl", out / f"{corner}_{mode}.log",
-                         ECO_LIBS=" ".join(str(file) for file in libs["update", corner]), ECO_DB=args.db,
-                         ECO_SPEF=args.spef, ECO_MODE=mode, ECO_CORNER=corner, ECO_SDC=SDC,
+                         ECO_LIBS=" ".join(str(file) for file in libs["update", corner] + views[corner]),
+                         ECO_DB=args.db, ECO_SPEF=args.spef, ECO_MODE=mode, ECO_CORNER=corner,
+                         ECO_SDC=SDCS[args.level],
                          ECO_RESULT=str(result), ECO_CLOCK_SLEW_PS=str(CLOCK_SLEW_PS))
                 figures = {}
                 for record in records(result):

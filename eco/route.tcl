@@ -1,7 +1,7 @@
 # ============================================================================
-# part_route.tcl : new and resized cells placed, touched nets routed
+# route.tcl : new and resized cells placed, touched nets routed
 # ============================================================================
-source eco/part_session.tcl
+source eco/session.tcl
 
 read_db $eco_dir/2_repair.odb
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 # ============================================================================
-# part_final.tcl : fill, final database, DEF and netlist of the ECO
+# final.tcl : fill, final database, DEF and netlist of a level's ECO
 # ============================================================================
-source eco/part_session.tcl
+source eco/session.tcl
 
 read_db $eco_dir/3_route.odb
 set block [ord::get_db_block]

@@ -1,0 +1,254 @@
+# ============================================================================
+# top_repair.tcl : the top's timing repair with the raised wire capacitance
+# ============================================================================
+# The top is timed with the updated kit's Liberty, the ECO partition's views
+# (eco/part_views.tcl) and its own raised-capacitance extraction, at SS, TT
+# and FF in functional mode; shift mode is judged after the route by
+# eco/timing.py, as sign-off times it.
+source eco/session.tcl
+
+# ----------------------------------------------------------------------------
+# Updated Liberty, partition views and parasitics
+# ----------------------------------------------------------------------------
+set flow_corners {SS TT FF}
+suppress_message STA 1212
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  foreach lib $cell_libs($corner) {
+    read_liberty -corner $corner $update_dir/lib/[file tail $lib]
+  }
+  foreach lib $macro_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+  set view [dict get {SS slow TT typical FF fast} $corner]
+  read_liberty -corner $corner $part_eco_views/${part_design}_$view.lib
+}
+
+read_db $eco_dir/1_withdrawn.odb
+source $update_dir/setRC.tcl
+set_dont_use [get_lib_cells -quiet $dont_use_cells]
+
+# Read before the SDC too, as sign-off reads it, since the mean clock
+# arrival that the port budgets count from then includes the wires
+proc read_parasitics {} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::eco_dir/1_withdrawn.spef
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+source $sdc_file
+set_propagated_clock [all_clocks]
+read_parasitics
+
+proc write_summary {file} {
+  set lines [lmap corner $::flow_corners {
+    format "%s setup_wns_ps %.2f tns_ps %.2f hold_wns_ps %.2f" $corner [sta::worst_slack -max -corner $corner] \
+      [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
+  }]
+  lappend lines [format "slew_violations %d cap_violations %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  set handle [open $file w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap corner $::flow_corners { sta::worst_slack -min -corner $corner }]]
+}
+
+write_summary $report_dir/2_repair_before.txt
+report_checks -path_delay max -corner SS -group_path_count 10 -format end > $report_dir/2_repair_before_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -format end > $report_dir/2_repair_before_hold.rpt
+
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Slew by driver sizing
+# ----------------------------------------------------------------------------
+# The raised capacitance takes a few long single-load nets over the slew
+# limit: in run top_eco_1, six nets of 110 to 130 um from hold and wire
+# buffers at level 3's far corner down to the turn register's key inputs
+# (to 346.9 ps against 320 ps). repair_design sees no wires here, since the
+# database carries no placement estimate, and buffered 24 nets on a wire
+# load model. Each driver of a pin over the limit less the margin is
+# instead sized up, on the extracted wires, to the smallest drive of the
+# same function and flavor that brings every load of its net under it.
+proc pin_slew {pin} {
+  return [expr {1e12 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc slew_limit_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name limit slew]} {
+      lappend pins [list $name $limit]
+    }
+  }
+  return $pins
+}
+
+proc drive_ladder {master} {
+  global dont_use_cells
+  if {![regexp {^([A-Z0-9]+)x(p?)([0-9]+)(p[0-9]+)?([a-zA-Z]*)_ASAP7_75t_(R|L|SL)$} [$master getName] \
+         -> function - - - - flavor]} {
+    return {}
+  }
+  set ladder {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}x(p?)(\[0-9\]+)(p(\[0-9\]+))?\[a-zA-Z\]*_ASAP7_75t_${flavor}\$" $name \
+             -> fraction whole - tenths]} {
+        continue
+      }
+      set banned 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set banned 1
+        }
+      }
+      if {$banned || [get_lib_cells -quiet */$name] eq ""} {
+        continue
+      }
+      set drive [expr {$fraction eq "p" ? "0.$whole" : ($tenths ne "" ? "$whole.$tenths" : $whole)}]
+      lappend ladder [list $drive [$candidate getWidth] $candidate]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $ladder]] { lindex $entry 2 }]
+}
+
+proc size_for_slew {margin} {
+  set sized 0
+  set unmet {}
+  foreach entry [slew_limit_pins] {
+    lassign $entry name limit
+    # The report prints names plainly; brackets would read as a bus index
+    set pin [get_pins -quiet [regsub -all {[][]} $name {\\&}]]
+    if {$pin eq ""} {
+      lappend unmet $name
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      lappend unmet $name
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set start [$inst getMaster]
+    set ladder [drive_ladder $start]
+    set met 0
+    foreach candidate [lrange $ladder [expr {[lsearch $ladder $start] + 1}] end] {
+      $inst swapMaster $candidate
+      set worst [tcl::mathfunc::max {*}[lmap load $loads { pin_slew $load }]]
+      if {$worst <= $limit - $margin} {
+        set met 1
+        break
+      }
+    }
+    if {$met} {
+      incr sized
+      puts [format "slew sizing %s: %s to %s, worst load %.1f ps" [$inst getName] [$start getName] \
+        [[$inst getMaster] getName] $worst]
+    } else {
+      $inst swapMaster $start
+      lappend unmet $name
+    }
+  }
+  puts "Slew sizing: $sized drivers sized, [llength $unmet] pins left"
+  return $unmet
+}
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+# Flavor swaps, as in the top flow's own ECO stage, with its margins: the
+# paths into the partitions keep 30 ps more, since the partition views'
+# setup arcs were about 27 ps kinder than flat timing across both levels
+# (run top_14). Sizing follows only where swaps fall short, and buffering
+# only where sizing does.
+set setup_margin 5.0
+set hold_margin  3.0
+set boundary_margin [expr {$setup_margin + 30.0}]
+swap_flavors max {R L L SL} $setup_margin $hold_margin -own_slack 0
+swap_flavors max {R L L SL} $boundary_margin $hold_margin -own_slack 0 \
+  -to [get_pins -of_objects [get_cells u_level*] -filter "direction==input"]
+
+if {[sta::worst_slack -max -corner SS] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
+}
+if {[sta::worst_slack -max -corner SS] < 0} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
+# ----------------------------------------------------------------------------
+# Slew by sizing, ahead of the hold repair, which then sees the new drivers
+# ----------------------------------------------------------------------------
+set slew_margin 20.0
+if {[sta::max_slew_violation_count] > 0} {
+  size_for_slew $slew_margin
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# Slower flavors on failing hold paths, then delay cells in the primary
+# flavor, which the kit's ban on small sizes otherwise bars
+if {[worst_hold] < $hold_margin} {
+  swap_flavors min {SL L L R} $hold_margin $setup_margin
+}
+if {[worst_hold] < 0} {
+  set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_primary]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  set_dont_use $delay_cells
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# Buffers where driver sizing, ahead of the hold repair, fell short
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  read_parasitics
+}
+
+# ----------------------------------------------------------------------------
+# Reports and checkpoint
+# ----------------------------------------------------------------------------
+write_summary $report_dir/2_repair_after.txt
+report_checks -path_delay max -corner SS -group_path_count 10 -format end > $report_dir/2_repair_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -format end > $report_dir/2_repair_hold.rpt
+
+set changed 0
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "Repair: $changed instances with another master, $added added, [expr {[dict size $masters] + $added - [llength [[ord::get_db_block] getInsts]]}] removed"
+
+write_db $eco_dir/2_repair.odb
+foreach corner $flow_corners {
+  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+    utl::error FLW 202 "timing still fails at $corner after repair, see $report_dir/2_repair_after.txt"
+  }
+}
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  utl::error FLW 203 "slew or capacitance still over the limit after repair, see $report_dir/2_repair_after.txt"
+}

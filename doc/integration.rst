@@ -52,8 +52,15 @@ is delivered with the top for the chip's own hierarchical checks.
 
 The node memory has a typical timing view only, so every timing view of the
 block carries the memory derate and its figures are estimates. No view is
-committed to the repository. Each is rebuilt from the signed-off database
-and, after the kit update, from the ECO database.
+committed to the repository.
+
+``make handoff`` writes the views twice. ``build/handoff`` holds those of
+the frozen build, on the installed kit. ``build/handoff_eco`` holds those of
+the kit-update ECO build (section 8), written from the ECO databases of
+both levels with the updated Liberty and the raised-capacitance extraction,
+and linked against the updated kit when read back. A chip built on the
+updated kit takes the second set. ``make handoff-frozen`` and ``make
+handoff-eco`` write one set each.
 
 3. Clocks and Resets
 ====================
@@ -125,7 +132,7 @@ limit of 2.5% per rail within the block is shared as 1.0% inside a
 partition and 1.5% at the top, with 3 mW per node macro, and counts from the
 block's supply pins. The chip's drop up to those pins is outside this
 budget. The IR-drop check feeds the grid from bump positions that the project
-assumed, since the chip's bump plan is not stated (section 8).
+assumed, since the chip's bump plan is not stated (section 9).
 
 With no keys and no updates and the clocks running, the standard-cell power
 is at most 15% of its value at full load, because each partition and the
@@ -142,21 +149,42 @@ and test enable of every clock gate) and ``scan_mode``, and shifts at
 10 ns on both clocks. No chain is longer than about 2,000 flops. The
 synchronizer first stages are not on any chain.
 
-8. Open Items
+8. Kit Update
 =============
 
-Both levels are signed off on the build of run top_15 (``SIGNOFF PASS
-acl_part`` and ``SIGNOFF PASS acl_top``, every corner and both modes). The
-items below are open.
+After the first sign-off the kit withdraws the xp33 drive of every cell,
+every SLVT flop (scan flops included) and the three-high AOI and OAI
+family, and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7.
+M8, M9, the vias and every resistance are unchanged. The ECO build assumes
+exactly this update, as section 16 of the specification derives it from
+the installed kit, and its views hold no withdrawn cell. Outlines, pins,
+pin order and the placement of the partitions and memories are those of
+the frozen build, so the LEF abstracts of both builds are equal.
+
+The ECO changed the instances below against the frozen database of each
+level. A change is an added, removed or resized instance or a swap to
+another flavor, and the limit is under 6% of the level's logic instances.
+
+.. table:: Instances changed by the kit-update ECO
+
+   ==========  ===============  =========================  ==================  ===========
+   Level       Logic instances  Changed                    Share               Run
+   ==========  ===============  =========================  ==================  ===========
+   acl_part    26,158           213 flavor swaps           0.814%              part_eco_1
+   acl_top     21,339           6 drivers sized for slew   0.028%              top_eco_1
+   ==========  ===============  =========================  ==================  ===========
+
+On the updated kit the partition's setup slack at SS is +7.20 ps and the
+top's +18.34 ps, and hold at FF is +10.30 ps and +10.16 ps.
+
+9. Open Items
+=============
+
+The frozen build is signed off on the build of run top_16 (``SIGNOFF PASS
+acl_part`` and ``SIGNOFF PASS acl_top``, every corner and both modes), and
+the ECO build on runs part_eco_1 and top_eco_1. The items below are open.
 
 * The IR-drop check feeds the M9 grid from bump positions that the project
   assumed (``scripts/bumps.py``, one bump per rail on a 43.2 um grid);
   the chip's real bump plan is not stated.
-* Across the partition boundary, the difference in clock arrival exceeds
-  the 158 ps that the partition's port budgets allow on 12 pins at SS
-  (worst 189.5 ps), while flat timing of the same paths passes.
-* The top's clock trunk has one repeater with no load
-  (``part_clock_east_3``, found by the hand-off read-back), which switches
-  in idle; it is to be removed when the top is next rebuilt.
-* The kit-update ECO and its sign-off are still to run. The views are then
-  rebuilt from the ECO database.
+* The memory has a typical timing view only (section 2).

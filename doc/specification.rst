@@ -952,17 +952,21 @@ SLVT flops as well, but the top's flavor swaps after routing change masters
 directly and took five scan flops to SLVT on setup paths. The ECO must keep
 every flop in LVT.
 
-The withdrawn instances of the signed-off databases of run top_15, counted
-by the kit update estimate, are given below.
+The withdrawn instances of the signed-off databases are given below, from
+the kit update estimate for run top_15 and from the ECO's withdrawn-cell
+stage for runs top_16 and part_eco_1. The top's flavor swaps have kept
+flops out of SLVT since run top_16, so neither signed-off level holds a
+withdrawn instance.
 
 .. table:: Withdrawn instances in the signed-off levels
 
-   ==========  ====  ==========  ==================================
-   Level       xp33  Three-high  SLVT flop
-   ==========  ====  ==========  ==================================
-   acl_part    0     0           0
-   acl_top     0     0           5 (4 ``SDFHx1``, 1 ``SDFHx4``)
-   ==========  ====  ==========  ==================================
+   ==========  ==============  ====  ==========  ==================================
+   Level       Run             xp33  Three-high  SLVT flop
+   ==========  ==============  ====  ==========  ==================================
+   acl_part    top_15, 16      0     0           0
+   acl_top     top_15          0     0           5 (4 ``SDFHx1``, 1 ``SDFHx4``)
+   acl_top     top_16          0     0           0
+   ==========  ==============  ====  ==========  ==================================
 
 16.2 Wire capacitance
 ---------------------
@@ -1001,7 +1005,8 @@ instances of the frozen database, which are all instances except fill,
 decap, taps, memories and partitions, and which equal sign-off's count of
 placed cells.
 
-The ECO's limits at each level are given below for run top_15.
+The ECO's limits at each level are given below for the signed-off
+databases of run top_16, whose partition is that of run top_15.
 
 .. table:: Instance-change limits
 
@@ -1009,7 +1014,7 @@ The ECO's limits at each level are given below for run top_15.
    Level       Logic instances     Changed instances, under 6%
    ==========  ==================  ==================================
    acl_part    26,158              at most 1,569
-   acl_top     21,484              at most 1,289
+   acl_top     21,339              at most 1,280
    ==========  ==================  ==================================
 
 16.4 Partition ECO
@@ -1079,6 +1084,39 @@ Its structure check stops on any cell that the updated Liberty lacks.
                          ports, clock tree, logic
    ====================  ========================  =================================================
 
-``make part-eco-fault`` plants a withdrawn cell and 1,600 extra flavor
-swaps in copies of the ECO database, and times the frozen database on the
-updated kit, to show each check failing.
+``make part-eco-fault`` plants a withdrawn cell, 1,600 extra flavor swaps
+and a moved memory in copies of the ECO database, and times the frozen
+database on the updated kit, to show each check failing.
+
+The top reads the ECO partition through views written from the partition's
+ECO database by ``make part-eco-views``: its abstract, and a timing model at
+each corner on the updated Liberty and the raised extraction, one corner a
+session and without the port driver, as the partition flow writes its own.
+
+16.5 Top ECO
+------------
+
+The top's ECO starts from the signed-off top and the ECO partition's views,
+and runs the partition's withdrawn-cell, route and final stages with the
+top's layers and routing adjustments. Its repair stage differs from the
+partition's in three ways.
+
+* Setup swaps keep the top flow's margins, 5 ps on every path and 35 ps on
+  paths into a partition, because the views' setup arcs were about 27 ps
+  kinder than flat timing across both levels.
+* Slew is repaired ahead of hold, by sizing the driver of each pin over the
+  limit, on the extracted wires, to the smallest drive of the same function
+  and flavor that brings every load of its net 20 ps under the limit.
+  ``repair_design`` sees only estimated wires in this session, so it buffers
+  on a wire-load model and finds nothing over the limit once placement
+  estimates are made. It is kept as a fallback only.
+* A pin still over the slew or capacitance limit after repair stops the
+  stage.
+
+The top's targets are those of the partition ECO, judged by ``make
+top-eco-check``, ``make top-eco`` and sign-off's ``acl_top_eco``
+configuration. Its [frozen] table lists each cell that legalization moved,
+with the reason. The ECO check also fails when a partition or memory is
+moved, swapped, added or removed, and ``make top-eco-fault`` plants the
+same faults as at the partition. The frozen top fails the timing judge on
+the updated kit by its slew misses.

@@ -83,9 +83,15 @@ if {[dict size $placing] == 0 && [llength $touched] == 0} {
   exit
 }
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.05
+# Each level's own layers and adjustments, as its flow routed it
+if {$eco_level eq "top"} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
+} else {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment M2-M3 0.15
+  set_global_routing_layer_adjustment M4-$max_routing_layer 0.05
+}
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

@@ -80,7 +80,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # instead sized up, on the extracted wires, to the smallest drive of the
 # same function and flavor that brings every load of its net under it.
 proc pin_slew {pin} {
-  return [expr {1e12 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
 proc slew_limit_pins {} {

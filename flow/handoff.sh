@@ -2,7 +2,8 @@
 # ============================================================================
 # handoff.sh : hand-off views of both routed levels for chip integration
 # ============================================================================
-# Writes build/handoff/acl_part and build/handoff/acl_top, each with the
+# Writes build/handoff/acl_part and build/handoff/acl_top (build/handoff_eco
+# for the kit-update ECO build), each with the
 # level's GDS, abstract (LEF), timing models of the func and shift modes at
 # the slow, typical and fast corners (Liberty), netlist, parasitics (SPEF)
 # and constraints of both modes (SDC), then reads them back
@@ -21,17 +22,34 @@ export NUM_THREADS=$threads
 openroad_run() {
   openroad -no_init -no_splash -threads "$threads" -exit "$@"
 }
-out=build/handoff
+# The frozen build, or with HANDOFF_BUILD=eco the kit-update ECO's
+# databases, its raised-capacitance extractions and the updated kit
+export HANDOFF_BUILD=${HANDOFF_BUILD:-frozen}
+case $HANDOFF_BUILD in
+  frozen)
+    part=build/part/6_final
+    part_views=build/part/views
+    top=build/top/6_final
+    out=build/handoff
+    check_env=() ;;
+  eco)
+    part=build/part_eco/4_final
+    part_views=build/part_eco/views
+    top=build/top_eco/4_final
+    out=build/handoff_eco
+    check_env=(HANDOFF_LIB_DIR=build/kit_update/lib HANDOFF_RC=build/kit_update/setRC.tcl) ;;
+  *)
+    fail "HANDOFF_BUILD must be frozen or eco, not $HANDOFF_BUILD" ;;
+esac
 logs=$out/logs
 rm -rf "$out"
 mkdir -p "$out/acl_part" "$out/acl_top" "$logs"
 
-for file in build/part/6_final.odb build/part/6_final.gds build/part/6_final.v build/part/6_final.spef \
-  build/part/views/acl_part.lef build/top/6_final.odb build/top/6_final.gds build/top/6_final.v; do
+for file in $part.odb $part.gds $part.v $part.spef $part_views/acl_part.lef $top.odb $top.gds $top.v; do
   [[ -s $file ]] || fail "no $file"
 done
 for corner in slow typical fast; do
-  [[ -s build/part/views/acl_part_$corner.lib ]] || fail "no build/part/views/acl_part_$corner.lib"
+  [[ -s $part_views/acl_part_$corner.lib ]] || fail "no $part_views/acl_part_$corner.lib"
 done
 [[ -n ${PYTHON_EXE:-} ]] || fail "PYTHON_EXE, the Python with the klayout module, is not set"
 
@@ -63,10 +81,10 @@ steps="func shift func_slow func_typical func_fast shift_slow shift_typical shif
 # ----------------------------------------------------------------------------
 # Partition: layout views from its flow, constraints and models by mode
 # ----------------------------------------------------------------------------
-cp build/part/6_final.gds "$out/acl_part/acl_part.gds"
-cp build/part/6_final.v "$out/acl_part/acl_part.v"
-cp build/part/6_final.spef "$out/acl_part/acl_part.spef"
-cp build/part/views/acl_part.lef "$out/acl_part/acl_part.lef"
+cp $part.gds "$out/acl_part/acl_part.gds"
+cp $part.v "$out/acl_part/acl_part.v"
+cp $part.spef "$out/acl_part/acl_part.spef"
+cp $part_views/acl_part.lef "$out/acl_part/acl_part.lef"
 for step in $steps; do
   session part_$step HANDOFF_LEVEL=part HANDOFF_STEP=$step HANDOFF_DIR=$out/acl_part
 done
@@ -74,13 +92,16 @@ done
 # ----------------------------------------------------------------------------
 # Top: parasitics of the final database, then abstract, constraints, models
 # ----------------------------------------------------------------------------
-# The extraction of the ECO stages, in a session that writes no database
-EXTRACT_STAGE=6_final openroad_run flow/top/extract.tcl > "$logs/top_extract.log" 2>&1 \
-  || fail "top extraction, see $logs/top_extract.log"
-[[ -s build/top/6_final.spef ]] || fail "the top extraction wrote no build/top/6_final.spef"
-cp build/top/6_final.gds "$out/acl_top/acl_top.gds"
-cp build/top/6_final.v "$out/acl_top/acl_top.v"
-cp build/top/6_final.spef "$out/acl_top/acl_top.spef"
+# The extraction of the ECO stages, in a session that writes no database;
+# the kit-update ECO extracts its final database with the raised rules
+if [[ $HANDOFF_BUILD == frozen ]]; then
+  EXTRACT_STAGE=6_final openroad_run flow/top/extract.tcl > "$logs/top_extract.log" 2>&1 \
+    || fail "top extraction, see $logs/top_extract.log"
+fi
+[[ -s $top.spef ]] || fail "no $top.spef"
+cp $top.gds "$out/acl_top/acl_top.gds"
+cp $top.v "$out/acl_top/acl_top.v"
+cp $top.spef "$out/acl_top/acl_top.spef"
 # The top's shift models read the partition's
 wait_sessions
 for step in lef $steps; do
@@ -94,7 +115,7 @@ wait_sessions
 pids=()
 for level in acl_part acl_top; do
   for mode in func shift; do
-    HANDOFF_CHECK_DIR=$out HANDOFF_CHECK_DESIGN=$level HANDOFF_CHECK_MODE=$mode \
+    env "${check_env[@]}" HANDOFF_CHECK_DIR=$out HANDOFF_CHECK_DESIGN=$level HANDOFF_CHECK_MODE=$mode \
       openroad -no_init -no_splash -threads 1 -exit flow/handoff_check.tcl \
       > "$logs/check_${level}_$mode.log" 2>&1 &
     pids+=("$!:${level}_$mode")

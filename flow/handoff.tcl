@@ -11,6 +11,7 @@
 # every model gets the slow corner's delays. The database is
 # build/LEVEL/6_final.odb and the parasitics its extraction
 # build/LEVEL/6_final.spef, which holds the kit's one extraction corner.
+# HANDOFF_BUILD=eco takes the kit-update ECO's instead.
 set level $::env(HANDOFF_LEVEL)
 set step  $::env(HANDOFF_STEP)
 set out   $::env(HANDOFF_DIR)
@@ -22,6 +23,20 @@ file mkdir $out
 
 set source_db   $build_dir/6_final.odb
 set source_spef $build_dir/6_final.spef
+set build_name  [expr {[info exists ::env(HANDOFF_BUILD)] ? $::env(HANDOFF_BUILD) : "frozen"}]
+
+# The kit-update ECO build: its own databases and raised-capacitance
+# extraction, the updated kit's Liberty and wire RC, and the ECO partition's
+# views at the top
+if {$build_name eq "eco"} {
+  set source_db   build/${level}_eco/4_final.odb
+  set source_spef build/${level}_eco/4_final.spef
+  foreach {corner view} {SS slow TT typical FF fast} {
+    set part_libs($corner) build/part_eco/views/acl_part_$view.lib
+  }
+} elseif {$build_name ne "frozen"} {
+  error "handoff.tcl: HANDOFF_BUILD must be frozen or eco, not $build_name"
+}
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -51,7 +66,23 @@ if {[regexp {^(func|shift)_(slow|typical|fast)$} $step -> mode corner_name]} {
 } else {
   error "handoff.tcl: unknown HANDOFF_STEP $step"
 }
+# The common session reads the kit's Liberty from build/kit/lib; the ECO
+# build reads the same files from the updated kit
+if {$build_name eq "eco"} {
+  rename read_liberty handoff_read_liberty
+  proc read_liberty {args} {
+    set path [lindex $args end]
+    if {[string match build/kit/lib/* $path]} {
+      set path build/kit_update/lib/[file tail $path]
+    }
+    handoff_read_liberty {*}[lrange $args 0 end-1] $path
+  }
+}
 source flow/common/openroad.tcl
+if {$build_name eq "eco"} {
+  rename read_liberty {}
+  rename handoff_read_liberty read_liberty
+}
 # The top reads the partition's views in the func mode, as its flow and
 # sign-off did, and the partition's hand-off model of the shift mode, which
 # the make script writes first, in that mode
@@ -68,7 +99,11 @@ if {$level eq "top"} {
   }
 }
 read_db $source_db
-source $kit_dir/setRC.tcl
+if {$build_name eq "eco"} {
+  source build/kit_update/setRC.tcl
+} else {
+  source $kit_dir/setRC.tcl
+}
 
 # The tree is built, so the SDC's budgets count from its mean arrival
 set ::clock_tree_built 1

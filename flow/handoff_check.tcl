@@ -30,7 +30,13 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $cell_libs(SS) $macro_libs(SS)] {
+# The ECO build's netlists link against the updated kit, which has no
+# withdrawn cell
+set lib_dir [expr {[info exists ::env(HANDOFF_LIB_DIR)] ? $::env(HANDOFF_LIB_DIR) : $kit_lib_dir}]
+foreach lib $cell_libs(SS) {
+  read_liberty [file join $lib_dir [file tail $lib]]
+}
+foreach lib $macro_libs(SS) {
   read_liberty $lib
 }
 if {$design eq "acl_top"} {
@@ -45,7 +51,7 @@ puts "HANDOFF $design netlist: [llength [$block getInsts]] instances, [llength [
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
-source $kit_dir/setRC.tcl
+source [expr {[info exists ::env(HANDOFF_RC)] ? $::env(HANDOFF_RC) : "$kit_dir/setRC.tcl"}]
 utl::teeStringBegin
 set failed [catch {read_sdc [need $dir/$design/${design}_$mode.sdc]} message]
 set output [utl::teeStringEnd]

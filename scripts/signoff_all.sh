@@ -6,50 +6,93 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_THREADS:-8}
+eco_threads=${ECO_THREADS:-4}
 out=build/signoff_all
 mkdir -p "$out"
-rm -f "$out/part_signoff.rc"
 passed=0
 failed=0
 failures=()
+
+tally() {
+  local name=$1 code=$2 seconds=$3
+  echo "=== $name"
+  if [ "$code" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "    pass ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "    FAIL ($seconds s)"
+  fi
+  tail -n 4 "$out/$name.log" | sed 's/^/    | /'
+}
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "=== $name"
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "    pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "    FAIL ($((SECONDS - start)) s)"
-  fi
-  tail -n 4 "$out/$name.log" | sed 's/^/    | /'
+  "$@" > "$out/$name.log" 2>&1
+  tally "$name" $? $((SECONDS - start))
 }
 
-# Layouts, partition first, since the top reads its views and GDS. The
-# partition's sign-off runs beside the top's layout, on the cores that the
-# top's stages leave (PART_SIGNOFF_JOBS), and ends before the top's
-# sign-off, whose levels check reads it.
+# A chain of steps in the background, one after the other; each leaves its
+# exit status and time beside its log, and gather reports them in order
+chain_pids=()
+chain() {
+  local steps=$1
+  (
+    local name command start
+    while IFS='|' read -r name command; do
+      [ -n "$name" ] || continue
+      start=$SECONDS
+      bash -c "$command" > "$out/$name.log" 2>&1
+      echo "$? $((SECONDS - start))" > "$out/$name.rc"
+    done <<< "$steps"
+  ) &
+  chain_pids+=($!)
+}
+
+gather() {
+  local name code seconds
+  wait "${chain_pids[@]}"
+  chain_pids=()
+  for name in "$@"; do
+    read -r code seconds < "$out/$name.rc" 2>/dev/null || { code=1; seconds=0; }
+    tally "$name" "$code" "$seconds"
+  done
+}
+
+for name in part_signoff part_eco part_eco_signoff top_eco top_eco_signoff four_state gate_probe kit_update; do
+  rm -f "$out/$name.rc"
+done
+
+# ----------------------------------------------------------------------------
+# Partition, then its sign-off and ECO beside the top's layout
+# ----------------------------------------------------------------------------
+# The partition's sign-off and ECO run on the cores that the top's stages
+# leave, and end before the top's sign-off, whose levels check reads them
 step part_layout    make part-final part-views NUM_THREADS="$threads"
 part_jobs=${PART_SIGNOFF_JOBS:-6}
-(
-  signoff run signoff/acl_part.toml -j "$part_jobs" --out build/signoff/acl_part \
-    > "$out/part_signoff_run.log" 2>&1
-  echo $? > "$out/part_signoff.rc"
-) &
-part_pid=$!
+chain "part_signoff|signoff run signoff/acl_part.toml -j $part_jobs --out build/signoff/acl_part
+part_eco|make part-eco part-eco-views part-eco-timing NUM_THREADS=$eco_threads
+part_eco_signoff|signoff run signoff/acl_part_eco.toml -j $part_jobs --out build/signoff/acl_part_eco"
+chain "four_state|scripts/four_state.sh
+gate_probe|make gate-probe
+kit_update|make kit-update-check"
 step top_layout     make top-gds NUM_THREADS="$threads"
-wait "$part_pid"
-step part_signoff   test "$(cat "$out/part_signoff.rc" 2>/dev/null)" = 0
-tail -n 4 "$out/part_signoff_run.log" | sed 's/^/    | /'
+gather part_signoff part_eco part_eco_signoff four_state gate_probe kit_update
 
+# ----------------------------------------------------------------------------
+# Top sign-off beside the top's ECO
+# ----------------------------------------------------------------------------
+chain "top_eco|make top-eco top-eco-timing NUM_THREADS=$eco_threads"
 step top_signoff    signoff run signoff/acl_top.toml -j "$threads" --out build/signoff/acl_top
+gather top_eco
 
-# Own checks
-step four_state     scripts/four_state.sh
+# ----------------------------------------------------------------------------
+# The ECO's top sign-off beside the frozen build's own checks
+# ----------------------------------------------------------------------------
+chain "top_eco_signoff|signoff run signoff/acl_top_eco.toml -j $threads --out build/signoff/acl_top_eco"
 step part_targets   scripts/check_floorplan.sh build/part/6_final.odb
 step scan_shift     make scan-shift
 step idle_power     make idle-power
@@ -61,16 +104,18 @@ step level_targets  make level-targets
 step epoch_loop     make epoch-loop
 step port_budgets   make port-budgets
 step sizes          make sizes
-step gate_probe     make gate-probe
-step kit_update     make kit-update-check
 step kit_estimate   make kit-update-estimate
+gather top_eco_signoff
 
-# Partition ECO on the updated kit, from the partition built above
-step part_eco       make part-eco part-eco-timing NUM_THREADS="$threads"
-step part_eco_signoff  signoff run signoff/acl_part_eco.toml -j "$threads" --out build/signoff/acl_part_eco
+# ----------------------------------------------------------------------------
+# Own checks of the ECO build, and the hand-off views of both builds
+# ----------------------------------------------------------------------------
+step eco_checks     make eco-checks
+step handoff        make handoff NUM_THREADS="$threads"
 
 echo
-grep -h "^SIGNOFF" build/signoff/acl_part/*.log build/signoff/acl_top/*.log 2>/dev/null | head -2
+grep -h "^SIGNOFF" build/signoff/acl_part/*.log build/signoff/acl_top/*.log \
+  build/signoff/acl_part_eco/*.log build/signoff/acl_top_eco/*.log 2>/dev/null | head -4
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi

@@ -84,11 +84,15 @@ reason = "scan chain inputs into the partitions' chains: in functional mode scan
 # Frozen layout
 # ----------------------------------------------------------------------------
 # Flavor swaps keep every cell in place with its wires. New and resized
-# cells are legalized with every signed-off cell locked, so no start cell
-# moves; the partitions and pins never do.
+# cells are legalized with every signed-off cell locked, and the partitions
+# and pins never move. Two slew drivers that the repair sized up are wider
+# than before, and legalization moved them along their rows into the room
+# that the fill left.
 [frozen]
-start = "build/top/6_final.odb"
-keep  = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree", "logic"]
+start  = "build/top/6_final.odb"
+keep   = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree", "logic"]
+except = ["wire7728", "wire7738"]
+reason = "wire buffers resized for slew (BUFx4f to BUFx10, BUFx6f to BUFx24) moved 1.1 um and 1.0 um in their rows by legalization"
 
 # ----------------------------------------------------------------------------
 # ECO targets

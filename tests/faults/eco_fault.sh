@@ -76,14 +76,16 @@ done
 # ----------------------------------------------------------------------------
 # The frozen database itself on the updated kit
 # ----------------------------------------------------------------------------
-# The frozen partition misses setup at SS on the updated kit; the frozen top
-# meets it (run top_16a's estimate), so the timing judge's fault is the
-# partition's at either level
+# The frozen partition misses setup at SS on the updated kit, and the
+# frozen top misses slew on six long nets to the turn register
+says="MISS  SS func: setup -"
+views=()
 if [ "$level" = top ]; then
-  exit $status
+  says="MISS  SS func: 6 slew"
+  views=(--views build/part_eco/views)
 fi
-NUM_THREADS=$threads python3 eco/timing.py --db "$start" --spef "$eco/0_start.spef" \
+NUM_THREADS=$threads python3 eco/timing.py --level "$level" "${views[@]}" --db "$start" --spef "$eco/0_start.spef" \
   --kit-update "$derived" --out "$faults/timing" --judge > "$faults/timing.log" 2>&1
-report frozen_timing $? "$faults/timing.log" "MISS  SS func: setup -"
+report frozen_timing $? "$faults/timing.log" "$says"
 
 exit $status

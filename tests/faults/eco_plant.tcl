@@ -55,6 +55,7 @@ switch $::env(FAULT_KIND) {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
         lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + 54}] $y
         puts "planted [$inst getName]: moved from $x $y"
         break

@@ -105,7 +105,14 @@ if {$build_name eq "eco"} {
   source $kit_dir/setRC.tcl
 }
 
-# The tree is built, so the SDC's budgets count from its mean arrival
+# The SDC's budgets count from the tree's mean arrival, which includes the
+# wires only with the parasitics read first, as sign-off reads them. Read
+# after the SDC only, the ECO partition's written SDC put its spine inputs
+# 7.4 ps tighter than sign-off (run top_eco_1).
+if {![file exists $source_spef]} {
+  error "handoff.tcl: no parasitics $source_spef"
+}
+read_spef $source_spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 if {$model} {
@@ -127,9 +134,6 @@ if {!$model} {
   exit
 }
 
-if {![file exists $source_spef]} {
-  error "handoff.tcl: no parasitics $source_spef"
-}
 read_spef $source_spef
 write_timing_model -library_name ${design}_$step -cell_name $design $out/${design}_$step.lib
 puts "Timing model $step of $source_db written to $out/${design}_$step.lib"

@@ -181,3 +181,15 @@ partition's views were not written from the ECO database, so the top's
 boundary paths and flat timing across the levels do not include the ECO.
 The memory has a typical-only view, so every path through it is an
 estimate. Sign-off's DRC deck ran on 36 of the die's 169 windows.
+
+7. Scripts renamed
+==================
+
+The stage scripts were later shared with the top's ECO and renamed
+(``eco/withdrawn.tcl``, ``eco/route.tcl``, ``eco/final.tcl``,
+``eco/session.tcl``, ``eco/timing.py``, ``tests/faults/eco_fault.sh``,
+``tests/faults/eco_plant.tcl``), each session taking its level from
+``ECO_LEVEL``. ``make part-eco-views`` with the renamed scripts ran every
+stage again on the same start and wrote a ``4_final.odb`` and
+``4_final.def`` equal by SHA-1 to this run's (``83f31003b87f``,
+``36d1404a5bdb``).

@@ -1,0 +1,155 @@
+=========================================
+Run top_eco_1: kit-update ECO of the top
+=========================================
+
+Run top_eco_1 closes the kit update (section 16 of the specification) on
+the signed-off top of run top_16, by the ECO of section 16.5. It read a
+copy of run top_16's ``top/6_final.odb``, the ECO partition of run
+part_eco_1 (``part_eco/4_final.odb``, equal by SHA-1 after the stage
+scripts were renamed) with its views written on the updated kit by ``make
+part-eco-views``, and the kit derived by ``make kit-update``. The stages
+were run by their commands from ``eco/top_eco.mk`` at four threads, into
+``build/top_eco``. Sign-off ran with ``signoff/acl_top_eco.toml``.
+
+1. Cause and fix
+================
+
+The top holds no withdrawn instance, since its flavor swaps have kept flops
+out of SLVT since run top_16::
+
+   Withdrawn instances: 0 swapped, 0 without an allowed cell
+
+Timed on the updated Liberty, the ECO partition's views and the raised
+extraction, the top meets setup and hold at every corner, but six pins
+break the 320 ps slew limit at SS. Each is a key input of the turn
+register, at the end of a single-load net of 110 to 130 um from the hold
+and wire buffers at level 3's far corner::
+
+   u_turn.out_key[58]$_DFF_P_/D          320.00  346.91  -26.91 (VIOLATED)
+   u_turn.out_key[41]$_DFF_P_/D          320.00  332.34  -12.34 (VIOLATED)
+   u_turn.out_key[198]$_DFF_P_/D         320.00  323.96   -3.96 (VIOLATED)
+
+The first repair handed them to ``repair_design``. That session holds the
+extracted parasitics but no placement estimate, so the command buffered 24
+nets on a wire-load model (EST-0027) and still left one pin over. With
+placement estimates made first it found no pin over the limit at all,
+since the estimated wires are lighter than the extracted ones. The stage
+now sizes the driver of each pin over the limit on the extracted wires, to
+the smallest drive of its function and flavor that brings every load of
+the net 20 ps under the limit. A name-matching slip (brackets in the
+report's pin names read as a bus index) first sized nothing, and the stage
+stopped as intended::
+
+   [ERROR FLW-0203] slew or capacitance still over the limit after repair, see build/top_eco/reports/2_repair_after.txt
+
+With the names escaped, six drivers were sized and no pin was left::
+
+   slew sizing hold7926: BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R, worst load 297.3 ps
+   slew sizing wire7728: BUFx4f_ASAP7_75t_L to BUFx10_ASAP7_75t_L, worst load 296.7 ps
+   slew sizing wire7738: BUFx6f_ASAP7_75t_L to BUFx24_ASAP7_75t_L, worst load 297.8 ps
+   Slew sizing: 6 drivers sized, 0 pins left
+
+Setup and hold needed no repair, so no swap, buffer or delay cell was
+added. The route stage took out 229 fill and decap cells around the six
+resized cells, legalized them with 143,428 cells locked (largest
+displacement 1.1 um), and routed their 12 nets again in 15 minutes::
+
+   Cells to place: 6; nets touched: 12
+   ECO detailed route: 0 markers
+
+The final stage placed 226 fill cells in the gaps, and the GDS was written
+with the ECO partition's layout merged. The total wire length went from
+671,922 um to 671,913 um.
+
+2. Results
+==========
+
+The slack of the start and the ECO database on the updated kit, from
+``eco/timing.py --level top`` (one session a corner and mode in sign-off's
+order), is listed below in ps. Slew is the count of pins over the limit.
+
+.. table:: acl_top before and after the ECO (run top_eco_1)
+
+   ======  =====  =======  =======  ======  ======  ======  ======
+   Corner  Mode   Setup    Setup    Hold    Hold    Slew    Slew
+                  before   after    before  after   before  after
+   ======  =====  =======  =======  ======  ======  ======  ======
+   SS      func   +18.34   +18.34   +29.97  +29.97  6       0
+   SS      shift  +449.57  +449.57  +29.97  +29.97  6       0
+   TT      func   +196.71  +196.71  +17.23  +17.23  0       0
+   TT      shift  +582.89  +582.89  +17.23  +17.23  0       0
+   FF      func   +275.24  +274.44  +10.16  +10.16  0       0
+   FF      shift  +653.67  +653.67  +10.16  +10.16  0       0
+   ======  =====  =======  =======  ======  ======  ======  ======
+
+Clock slew at the registers is 41.71 ps at SS, 33.72 ps at TT and
+31.21 ps at FF, before and after. Each session counts 330 drivers without
+parasitics: the outputs of level 7 that the top leaves unconnected
+(``out_key``, ``out_node``, ``out_wake``).
+
+The ECO changed 6 of the start's 21,339 logic instances, all resized
+drivers::
+
+   resized                       6
+   changed                       6  0.028% (limit under 6%, at most 1280)
+   moved, not counted            2
+   blocks and memories: 8 in the start, 0 moved, swapped, added or removed
+   withdrawn instances after the ECO: 0
+   ECO-CHECK PASS
+
+The two moved cells are the wire buffers that grew most. Sign-off's frozen
+check first failed on them, and they stand under ``except`` in the
+configuration's [frozen] table with that reason::
+
+   fail placement: 2 changes: wire7728 (was 561.168 280.53 MX, is 562.248 280.53 MX), wire7738 (was 562.302 285.39 MX, is 561.33 285.39 MX)
+
+SIGNOFF_RESULT
+
+3. Faults
+=========
+
+``tests/faults/eco_fault.sh top`` planted each fault in a copy of the ECO
+database and timed the frozen top on the updated kit::
+
+   FAULT CAUGHT: withdrawn: MISS  withdrawn cells: 1 instances, first ack_rdata\[11\]$_SDFFE_PN0P_ (SDFHx1_ASAP7_75t_SL)
+   FAULT CAUGHT: signoff_withdrawn: sign-off structure:run error: corner TT has no Liberty for SDFHx1_ASAP7_75t_SL
+   FAULT CAUGHT: changes: MISS  changed instances: 1606 of 21339, 7.526%, not under 6%
+   FAULT CAUGHT: signoff_changes: sign-off goals:changed_instances_pct fail: 7.5261 (at most 6)
+   FAULT CAUGHT: frozen_timing: MISS  SS func: 6 slew and 0 capacitance violations
+
+The moved-partition fault was not planted in that run, because the
+database refuses to move a FIRM instance (ODB-0359). With the instance set
+to PLACED first, the planted copy failed the ECO check::
+
+   MISS  blocks and memories: 1 changed, first u_level0
+   ECO-CHECK FAIL
+
+4. Hand-off
+===========
+
+``HANDOFF_BUILD=eco flow/handoff.sh`` wrote the ECO build's views into
+``build/handoff_eco`` and read them back against the updated kit::
+
+   HANDOFF acl_part func: 1 clocks, every loaded driver annotated, setup 7.2 ps, hold 30.0 ps at SS
+   HANDOFF acl_top func: 2 clocks, every loaded driver annotated, setup 18.3 ps, hold 30.0 ps at SS
+   HANDOFF PASS: 24 files in build/handoff_eco, listed in build/handoff_eco/MANIFEST.sha1
+
+The first pass read the partition's func SDC at -0.2 ps setup, against
+sign-off's +7.2 ps. The hand-off session had written that SDC before it
+read any parasitics, so the mean clock arrival that the port budgets count
+from left out the wires. The session now reads the SPEF first, as
+sign-off does, and the read-back equals sign-off at both levels. The
+frozen build's hand-off, written again the same way from run top_16,
+reads +5.0 ps at the partition and +30.4 ps at the top, also sign-off's
+figures.
+
+5. Not run or not checked
+=========================
+
+The start table and the withdrawn-cell stage ran by ``make``, the later
+stages by their commands, and not from a clean clone, so the stamps of
+``build/top_eco`` from the repair on were not written. The route
+stage's retry after DRT-1231 was not needed. ``repair_design`` after the
+sizing did not run, and no hold repair ran. The own checks across the
+hierarchy on the ECO databases and the release runs were not made in this
+run.

@@ -25,13 +25,13 @@ class Failure(Exception):
 # ----------------------------------------------------------------------------
 # Kit Liberty
 # ----------------------------------------------------------------------------
-def kit_libs(corner, build):
-    """The kit's Liberty for one corner, with the clock gates' conditional arcs made plain."""
+def kit_libs(corner, build, folder):
+    """The cell Liberty of one corner from a folder, with the clock gates' conditional arcs made plain."""
     libs = []
     for vt in ("RVT", "LVT", "SLVT"):
         for family, stamp in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SEQ", "220123"), ("SIMPLE", "211120")):
             name = f"asap7sc7p5t_{family}_{vt}_{corner}_nldm_{stamp}.lib"
-            source = KIT / name if (KIT / name).exists() else KIT / f"{name}.gz"
+            source = folder / name if (folder / name).exists() else folder / f"{name}.gz"
             if not source.exists():
                 raise Failure(f"kit Liberty missing: {source}")
             if family != "SEQ":
@@ -39,14 +39,17 @@ def kit_libs(corner, build):
                 continue
             # OpenSTA passes no rising edge through an ICG whose enable is
             # held, so its falling-only arcs lose their 'when', as in sign-off
+            text = source.read_text()
+            plain, count = re.subn(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";', r"\1", text)
+            if count == 0:
+                raise Failure(f"no clock-gate condition found in {source}")
+            # Written afresh every run, because a copy from another Liberty
+            # folder would keep cells that this one has withdrawn
             target = build / "lib" / name
-            if not target.exists() or target.stat().st_mtime < source.stat().st_mtime:
-                target.parent.mkdir(parents=True, exist_ok=True)
-                text = source.read_text()
-                plain, count = re.subn(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";', r"\1", text)
-                if count == 0:
-                    raise Failure(f"no clock-gate condition found in {source}")
-                target.write_text(plain)
+            target.parent.mkdir(parents=True, exist_ok=True)
+            partial = target.with_suffix(".partial")
+            partial.write_text(plain)
+            partial.replace(target)
             libs.append(target)
     libs.append(KIT / "fakeram_256x128.lib")
     return libs
@@ -55,7 +58,7 @@ def kit_libs(corner, build):
 # ----------------------------------------------------------------------------
 # One sta session a corner
 # ----------------------------------------------------------------------------
-def run_sta(task, corner, part, top, sdc, build):
+def run_sta(task, corner, part, top, sdc, build, lib_dir):
     folder = build / task
     folder.mkdir(parents=True, exist_ok=True)
     result = folder / f"{corner}.tsv"
@@ -63,7 +66,7 @@ def run_sta(task, corner, part, top, sdc, build):
     result.unlink(missing_ok=True)
     env = dict(os.environ, HIER_PART=str(part), HIER_TOP=str(top), HIER_CORNER=corner, HIER_TASK=task,
                HIER_RESULT=str(result), HIER_SDC=str(sdc),
-               HIER_LIBS=" ".join(str(lib) for lib in kit_libs(corner, build)))
+               HIER_LIBS=" ".join(str(lib) for lib in kit_libs(corner, build, lib_dir)))
     with open(log, "w") as stream:
         code = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/hier_sta.tcl")],
                               cwd=ROOT, env=env, stdout=stream, stderr=subprocess.STDOUT, timeout=3600).returncode
@@ -80,7 +83,8 @@ def run_sta(task, corner, part, top, sdc, build):
 def run_corners(task, args):
     build = Path(args.build).resolve()
     with ThreadPoolExecutor(max_workers=2) as pool:
-        jobs = {corner: pool.submit(run_sta, task, corner, args.part, args.top, args.sdc, build) for corner in ("SS", "FF")}
+        jobs = {corner: pool.submit(run_sta, task, corner, args.part, args.top, args.sdc, build, Path(args.lib_dir))
+                for corner in ("SS", "FF")}
         return {corner: job.result() for corner, job in jobs.items()}
 
 
@@ -89,6 +93,11 @@ def common(records, corner, problems):
               if record[0] in ("unannotated_reported", "unannotated", "unloaded")}
     if len(counts) != 3 or counts["unannotated_reported"] != counts["unannotated"] + counts["unloaded"]:
         problems.append(f"{corner}: the unannotated drivers were not all read ({counts})")
+    absent = next((record for record in records if record[0] == "no_liberty"), None)
+    if absent is None:
+        problems.append(f"{corner}: the cells without Liberty were not counted")
+    elif int(absent[1]) > 0:
+        problems.append(f"{corner}: {absent[1]} instances have no Liberty cell ({', '.join(absent[2:])})")
     for record in records:
         kind = record[0]
         if kind == "missing":
@@ -251,6 +260,7 @@ def main():
     parser.add_argument("top")
     parser.add_argument("--sdc", default=os.environ.get("HIER_TOP_SDC", str(ROOT / "constraints/acl_top.sdc")))
     parser.add_argument("--build", default=os.environ.get("HIER_BUILD", str(ROOT / "build/hier")))
+    parser.add_argument("--lib-dir", default=os.environ.get("HIER_LIB_DIR") or str(KIT))
     args = parser.parse_args()
     label = {"timing": "FLAT-TIMING", "clock": "CLOCK-TREE"}[args.task]
     args.part, args.top, args.sdc = (str(Path(path).resolve()) for path in (args.part, args.top, args.sdc))

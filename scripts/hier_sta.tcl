@@ -33,7 +33,16 @@ foreach level $levels {
   set cell [get_cells u_level$level]
   if {[get_property $cell is_hierarchical] ne "1"} { error "u_level$level is not linked to the partition's netlist" }
 }
-emit leaves [llength [get_cells -hierarchical * -filter "is_hierarchical == 0"]]
+set leaves [get_cells -hierarchical * -filter "is_hierarchical == 0"]
+emit leaves [llength $leaves]
+
+# A cell that the Liberty lacks (a withdrawn one on the updated kit) links
+# as a black box without arcs, so its paths would drop out unseen
+set no_liberty [lmap cell $leaves {
+  if {[$cell liberty_cell] ne "NULL"} continue
+  name $cell
+}]
+emit no_liberty [llength $no_liberty] {*}[lrange $no_liberty 0 4]
 
 # ----------------------------------------------------------------------------
 # Parasitics

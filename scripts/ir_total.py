@@ -12,6 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+LIBERTY = Path(os.environ.get("HIER_LIB_DIR") or KIT)
+CONFIGS = os.environ.get("IR_TOTAL_CONFIGS") or "signoff/acl_top.toml signoff/acl_part.toml"
 LIMIT_PCT = 2.5
 PARTITION = re.compile(r"^u_level(\d+)$")
 
@@ -26,8 +28,8 @@ class Failure(Exception):
 def power_corner():
     """The [power] corner of the top's configuration; sign-off's default is the typical one."""
     corner = "TT"
-    for name in ("acl_top.toml", "acl_part.toml"):
-        settings = tomllib.loads((ROOT / "signoff" / name).read_text())
+    for name in CONFIGS.split():
+        settings = tomllib.loads((ROOT / name).read_text())
         given = settings.get("power", {}).get("corner")
         if given:
             corner = given
@@ -35,7 +37,7 @@ def power_corner():
 
 
 def liberty_volts(corner):
-    library = KIT / f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib"
+    library = LIBERTY / f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib"
     if not library.exists():
         raise Failure(f"no Liberty for the power corner {corner} ({library})")
     match = re.search(r"\bnom_voltage\s*:\s*([\d.]+)", library.read_text())

@@ -23,6 +23,9 @@ newest() {
 part_odb=${PART_ODB:-$(newest part)}
 top_odb=${TOP_ODB:-$(newest top)}
 out=${IDLE_POWER_OUT:-build/power/run}
+lib_dir=${IDLE_POWER_LIB_DIR:-build/kit/lib}
+rc_dir=${IDLE_POWER_RC_DIR:-}
+views=${IDLE_POWER_VIEWS:-build/part/views}
 fault=${IDLE_POWER_FAULT:-}
 level=${IDLE_POWER_LEVEL:-0}
 limit_pct=15
@@ -32,6 +35,8 @@ threads=2
 [[ -n $part_odb && -f $part_odb ]] || fail "no partition database"
 [[ -n $top_odb && -f $top_odb ]] || fail "no top database"
 [[ -z $fault || -f $fault ]] || fail "no fault script $fault"
+[[ -d $lib_dir ]] || fail "no Liberty folder $lib_dir"
+[[ -z $rc_dir || -f $rc_dir/setRC.tcl && -f $rc_dir/rcx_patterns.rules ]] || fail "no setRC.tcl and rcx_patterns.rules in $rc_dir"
 [[ $level =~ ^[0-7]$ ]] || fail "IDLE_POWER_LEVEL must be 0 to 7"
 for tool in openroad yosys verilator python3; do
   command -v $tool > /dev/null || fail "no $tool on PATH"
@@ -71,7 +76,7 @@ grep -q '^exported' "$out/top/export.log" || fail "top export, see $out/top/expo
 # ----------------------------------------------------------------------------
 sort -u "$out/part/cells.txt" "$out/top/cells.txt" > "$out/sim/cells.txt"
 python3 scripts/idle_power_cells.py --cells "$out/sim/cells.txt" --out "$out/sim/cells.v" \
-  build/kit/lib/*_TT_*.lib || fail "cell models"
+  "$lib_dir"/*_TT_*.lib || fail "cell models"
 
 # Names that begin with an underscore get a prefix that the simulator traces
 for netlist in part top; do
@@ -111,7 +116,7 @@ EOF
 sim_sources="$out/sim/trace.vlt $out/sim/netlist.v $part_rtl tb/models/icg_cell.v tb/models/fakeram_256x128.sv tb/acl_tb.sv scripts/idle_power_trace.sv"
 
 # Builds are kept while their sources are unchanged, as each takes minutes
-cache=build/power/cache
+cache=$(dirname "$out")/cache
 stamp=$(cat $sim_sources | sha1sum | cut -c1-16)
 if [[ ! -x $cache/$stamp/sim ]]; then
   mkdir -p "$cache"
@@ -161,7 +166,7 @@ echo "bench runs done after $((SECONDS - start_seconds)) s"
 # ----------------------------------------------------------------------------
 parasitics() {
   case $1 in
-    *5_route.odb | *6_final.odb) echo extract ;;
+    *5_route.odb | *_final.odb) echo extract ;;
     *) echo placement ;;
   esac
 }
@@ -170,11 +175,12 @@ report() {
   local name=$1 run=$2 odb=$3 sdc=$4 extra=$5 source=$6
   POWER_ODB=$odb POWER_ACTIVITY=$out/$name/$run.activity.tcl POWER_SDC=$sdc \
     POWER_OUT=$out/$name/$run POWER_PARASITICS=$(parasitics "$source") POWER_EXTRA_LIBS=$extra \
+    POWER_LIB_DIR=$lib_dir POWER_RC_DIR=$rc_dir \
     NUM_THREADS=1 openroad -no_init -no_splash -threads 1 -exit scripts/idle_power_report.tcl \
     > "$out/$name/$run.log" 2>&1
 }
 
-part_lib=build/part/views/acl_part_typical.lib
+part_lib=$views/acl_part_typical.lib
 [[ -f $part_lib ]] || fail "no typical Liberty of the partition for the top's loads"
 report part workload "$part_db" constraints/acl_part.sdc "" "$part_odb" &
 first=$!

@@ -8,8 +8,9 @@ suppress_message STA 1212
 # ----------------------------------------------------------------------------
 # Liberty at TT
 # ----------------------------------------------------------------------------
+set lib_dir [expr {[info exists ::env(POWER_LIB_DIR)] && $::env(POWER_LIB_DIR) ne "" ? $::env(POWER_LIB_DIR) : $kit_lib_dir}]
 foreach lib $cell_libs(TT) {
-  read_liberty $lib
+  read_liberty $lib_dir/[file tail $lib]
 }
 
 # The timer takes no activity behind a clocked output, and from the clock
@@ -36,8 +37,10 @@ foreach lib [split [string trim $::env(POWER_EXTRA_LIBS)]] {
   read_liberty_copy $lib rst_n
 }
 
+# The ECO's wires take the derived rules with the raised capacitance
+set rc_dir [expr {[info exists ::env(POWER_RC_DIR)] && $::env(POWER_RC_DIR) ne "" ? $::env(POWER_RC_DIR) : $kit_dir}]
 read_db $::env(POWER_ODB)
-source $kit_dir/setRC.tcl
+source $rc_dir/setRC.tcl
 read_sdc $::env(POWER_SDC)
 
 # ----------------------------------------------------------------------------
@@ -45,7 +48,7 @@ read_sdc $::env(POWER_SDC)
 # ----------------------------------------------------------------------------
 if {$::env(POWER_PARASITICS) eq "extract"} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules
   write_spef $::env(POWER_OUT).spef
   read_spef $::env(POWER_OUT).spef
 } else {

@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/four_state
+out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p "$out"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/acl_top.json"))["files"]))')
 

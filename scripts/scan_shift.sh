@@ -5,19 +5,26 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/scan_shift.sh [--level part|top|all] [--part-db FILE] [--top-db FILE] [--out DIR]"
+usage="usage: scripts/scan_shift.sh [--level part|top|all] [--part-db FILE] [--top-db FILE] [--out DIR]
+       [--part-chains FILE] [--top-chains FILE] [--lib-dir DIR]"
 level=all
-part_db=""
-top_db=""
-out=build/scan
+part_db=${SCAN_PART_DB:-}
+top_db=${SCAN_TOP_DB:-}
+out=${SCAN_OUT:-build/scan}
+part_chains=${SCAN_PART_CHAINS:-build/part/reports/scan_chains.txt}
+top_chains=${SCAN_TOP_CHAINS:-build/top/reports/scan_chains.txt}
+lib_dir=${SCAN_LIB_DIR:-${FLOW_HOME:-}/platforms/asap7/lib/NLDM}
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || { echo "$usage"; exit 2; }
   case "$1" in
-    --level)   level=$2 ;;
-    --part-db) part_db=$2 ;;
-    --top-db)  top_db=$2 ;;
-    --out)     out=$2 ;;
-    *)         echo "$usage"; exit 2 ;;
+    --level)       level=$2 ;;
+    --part-db)     part_db=$2 ;;
+    --top-db)      top_db=$2 ;;
+    --out)         out=$2 ;;
+    --part-chains) part_chains=$2 ;;
+    --top-chains)  top_chains=$2 ;;
+    --lib-dir)     lib_dir=$2 ;;
+    *)             echo "$usage"; exit 2 ;;
   esac
   shift 2
 done
@@ -52,10 +59,10 @@ newest_db() {
 # stops the run.
 cell_models() {
   local libs
-  libs=$(ls "${FLOW_HOME:-}"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_TT_nldm_*.lib* \
+  libs=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_TT_nldm_*.lib* \
          2>/dev/null | grep -v _FAKE)
   if [ "$(echo "$libs" | wc -w)" -ne 15 ]; then
-    problem cells "expected 15 Liberty files of the kit, found $(echo "$libs" | wc -w)"
+    problem cells "expected 15 Liberty files in $lib_dir, found $(echo "$libs" | wc -w)"
     return 1
   fi
   local commands=""
@@ -215,9 +222,9 @@ simulate() {
 # ----------------------------------------------------------------------------
 run_part() {
   local start=$SECONDS lengths
-  netlist acl_part "$part_db" "" build/part/reports/scan_chains.txt 4 || return 1
+  netlist acl_part "$part_db" "" "$part_chains" 4 || return 1
   part_written=1
-  lengths=$(chain_lengths build/part/reports/scan_chains.txt 0 3) || { problem acl_part "$lengths"; return 1; }
+  lengths=$(chain_lengths "$part_chains" 0 3) || { problem acl_part "$lengths"; return 1; }
   count_flops acl_part "$lengths"
   simulate acl_part "$lengths" "$out/acl_part.v" || return 1
   echo "acl_part: $((SECONDS - start)) s"
@@ -228,12 +235,12 @@ run_part() {
 run_top() {
   local start=$SECONDS part_lengths top_lengths lengths=""
   if [ "$part_written" -eq 0 ]; then
-    netlist acl_part "$part_db" "" build/part/reports/scan_chains.txt 4 || return 1
+    netlist acl_part "$part_db" "" "$part_chains" 4 || return 1
   fi
-  netlist acl_top "$top_db" acl_part build/top/reports/scan_chains.txt 4 || return 1
-  part_lengths=($(chain_lengths build/part/reports/scan_chains.txt 0 3)) \
+  netlist acl_top "$top_db" acl_part "$top_chains" 4 || return 1
+  part_lengths=($(chain_lengths "$part_chains" 0 3)) \
     || { problem acl_top "${part_lengths[*]}"; return 1; }
-  top_lengths=$(chain_lengths build/top/reports/scan_chains.txt 16 19) || { problem acl_top "$top_lengths"; return 1; }
+  top_lengths=$(chain_lengths "$top_chains" 16 19) || { problem acl_top "$top_lengths"; return 1; }
   count_flops acl_top "$top_lengths"
   for chain in $(seq 0 15); do
     lengths+="$((2 * part_lengths[chain % 4])) "

@@ -263,7 +263,7 @@ def main():
     parser.add_argument("--lib-dir", default=os.environ.get("HIER_LIB_DIR") or str(KIT))
     args = parser.parse_args()
     label = {"timing": "FLAT-TIMING", "clock": "CLOCK-TREE"}[args.task]
-    args.part, args.top, args.sdc = (str(Path(path).resolve()) for path in (args.part, args.top, args.sdc))
+    args.part, args.top, args.sdc, args.lib_dir = (str(Path(path).resolve()) for path in (args.part, args.top, args.sdc, args.lib_dir))
     try:
         for folder in (args.part, args.top):
             if not (Path(folder) / "layout/final.v").exists():

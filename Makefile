@@ -21,6 +21,7 @@ include flow/part/part.mk
 -include eco/kit.mk
 -include eco/eco.mk
 -include eco/top_eco.mk
+-include eco/checks.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and checks outside the flow

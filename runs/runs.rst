@@ -66,7 +66,9 @@ shared by both levels, run again to the same databases) and targets.rst
 (epoch loop, port budgets, utilization band and sizes on run top_15).
 kit_update_estimate.rst gives the cost of the kit update on the signed-off
 levels, and part_eco.rst the partition's ECO on the updated kit (run
-part_eco_1, signed off with ``signoff/acl_part_eco.toml``). The figures of every sign-off run made with ``--record`` stand in
+part_eco_1, signed off with ``signoff/acl_part_eco.toml``). eco_checks.rst
+gives the own checks on the ECO databases (run eco_checks_1, with the
+frozen top in place of the top's ECO). The figures of every sign-off run made with ``--record`` stand in
 signoff.csv.
 
 Flow checks

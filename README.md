@@ -55,7 +55,10 @@ and `signoff/acl_part_eco.toml` gives `SIGNOFF PASS acl_part_eco`. On run
 top_16a the updated kit leaves the top at +18.3 ps setup at SS and 33.7 ps
 clock slew at TT, with an estimated 9 changed instances
 (`runs/kit_update_estimate.rst` holds run top_15's figures). The top's ECO
-and the hand-off of the ECO build are not done.
+and the hand-off of the ECO build are not done. `make eco-checks` runs the
+own checks on the ECO databases. With the frozen top in place of the top's
+ECO all seven passed (run eco_checks_1, `runs/eco_checks.rst`), which shows
+the inputs are read but gives no figure of the ECO build.
 
 **RTL freeze.** The RTL is frozen at commit 3f82d9c, the RTL that both
 signed-off levels were built from. A later change to `rtl/` needs a reason
@@ -177,5 +180,8 @@ gate-probe epoch-loop port-budgets`, the instance classes `make sizes`,
 handoff-fault` damages copies of them), `make kit-update
 kit-update-check kit-update-estimate` (the updated kit, its comparison with
 the installed one and its cost on the signed-off levels; `make
-kit-update-fault` plants two faults in copies), and `make signoff`, which runs every level to GDS, both sign-off runs and the
+kit-update-fault` plants two faults in copies), `make eco-checks` (the
+own checks on the ECO databases, their sign-off outputs and the derived
+Liberty, written to `build/eco_checks`; `make eco-checks-fault` puts a
+withdrawn flop back into a copy of the ECO partition), and `make signoff`, which runs every level to GDS, both sign-off runs and the
 own checks (`scripts/signoff_all.sh`), and takes hours.

@@ -31,8 +31,8 @@ ECO_CHECK_VARS = \
   SCAN_PART_CHAINS=$(ECO_CHECK_PART_CHAINS) SCAN_TOP_CHAINS=$(ECO_CHECK_TOP_CHAINS) SCAN_LIB_DIR=$(ECO_CHECK_LIB) \
   FOUR_STATE_OUT=$(ECO_CHECK_DIR)/four_state
 
-# The ECO leaves the RTL as it is, so the four-state run repeats the frozen
-# one; it stays in the set so that the ECO build carries every own check
+# The ECO does not change the RTL, so the four-state run repeats the frozen
+# one. It is run anyway to keep the set whole.
 ECO_CHECK_LIST := four-state flat-timing clock-tree ir-total level-targets idle-power scan-shift
 
 # ----------------------------------------------------------------------------

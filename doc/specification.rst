@@ -1110,6 +1110,11 @@ partition's in three ways.
   ``repair_design`` sees only estimated wires in this session, so it buffers
   on a wire-load model and finds nothing over the limit once placement
   estimates are made. It is kept as a fallback only.
+* The key input registers sit on the shortest branch of the clock tree,
+  and sign-off holds every port register within 45.45 ps (5% of the
+  period) of the clock's mean arrival. The raised capacitance slows the
+  long branches more than theirs, so one ``BUFx2`` is placed ahead of the
+  root of their clock gate's tree, which delays the whole group.
 * A pin still over the slew or capacitance limit after repair stops the
   stage.
 

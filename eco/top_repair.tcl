@@ -192,6 +192,63 @@ if {[sta::worst_slack -max -corner SS] < 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Key input registers against the mean clock arrival
+# ----------------------------------------------------------------------------
+# The key input registers sit at the west edge, on the shortest branch of
+# the tree, and sign-off holds every port register within 5% of the period
+# (45.45 ps) of the clock's mean arrival. The raised capacitance slows the
+# long branches more than theirs, and in run top_eco_1 they arrived
+# 48.4 ps ahead of the mean at FF (42.2 ps on the installed kit). One
+# buffer ahead of the root of their clock gate's tree, beside the root,
+# delays the whole group by about 7 ps at FF and 17 ps at SS.
+proc clock_chain {pin} {
+  set chain {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {[$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set chain [linsert $chain 0 $inst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      break
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $chain
+}
+
+set key_clock_pins [get_pins u_key_input.input_key*/CLK]
+set chain [clock_chain [lindex $key_clock_pins 0]]
+if {[llength $chain] < 3 || ![regexp {^ICG} [[[lindex $chain 0] getMaster] getName]]} {
+  utl::error FLW 204 "no clock gate and tree root above [get_full_name [lindex $key_clock_pins 0]]"
+}
+set root [lindex $chain 2]
+set root_pin [get_pins [$root getName]/A]
+lassign [$root getLocation] root_x root_y
+set dbu [[ord::get_db_block] getDefUnits]
+# Every cell is still legal here, which the placer's grid needs before an
+# insertion
+check_placement
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_$vt_primary -net [get_nets -of_objects $root_pin] \
+  -load_pins [list $root_pin] -location [list [expr {$root_x / double($dbu) - 2.0}] [expr {$root_y / double($dbu)}]] \
+  -buffer_name eco_key_clock_delay -net_name eco_key_clock_net
+set delay_net [[sta::sta_to_db_pin $root_pin] getNet]
+$delay_net setSigType CLOCK
+set delay_buffer [[$delay_net getFirstOutput] getInst]
+puts "Key input clock: [$delay_buffer getName] ahead of [$root getName], below [[lindex $chain 0] getName]"
+
+# The root lies in the west column's region, where the placer takes only
+# the region's own cells
+if {[$root getGroup] ne "NULL"} {
+  [$root getGroup] addInst $delay_buffer
+}
+
+# ----------------------------------------------------------------------------
 # Slew by sizing, ahead of the hold repair, which then sees the new drivers
 # ----------------------------------------------------------------------------
 set slew_margin 20.0

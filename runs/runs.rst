@@ -102,30 +102,31 @@ placed cell area without taps and partitions.
 
 The runs are listed below.
 
-=======  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
-Run      Level    Stage reached           WNS ps  TNS ps  Hold ps  Overflow  DRC   Area um2  Commit
-=======  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
-top_1    acl_top  global place, stopped   -       -       -        0.43 (2)  -     -         5a71382
-top_2    acl_top  repaired, not legal     -173.7  -270.6  -        not kept  -     -         563d6d1 (3)
-top_3    acl_top  placed, repaired        -50.3   -50.3   -        0.099     -     -         563d6d1
-top_4    acl_top  placed, repaired        +17.1   0       +9.8     0.099     -     2,137     3a366cc
-top_5    acl_top  placed, repaired        -89.8   -1378   -        not kept  -     -         1dac313
-top_6    acl_top  placed, repaired        -270.8  -13012  -        not kept  -     -         1dac313 (4)
-top_7    acl_top  placed, repaired        +14.1   0       +9.8     0.070     -     2,137     6b76f0d (5)
-top_8    acl_top  placed with scan        +20.0   0       -        -         -     -         17110a4
-top_9    acl_top  clock tree, not kept    -171.7  -3964   -128.6   -         -     -         - (6)
-top_10   acl_top  clock tree, repaired    +1.7    0       +8.1     -         -     -         610e1a8 (7)
-top_11   acl_top  global route, repaired  -88.0   -1899   -40.0    0         (9)   -         dc8c124 (8)
-top_12   acl_top  global route, repaired  -0.2    -0.2    -25.5    0         (11)  -         df4aca5 (10)
-top_13   acl_top  routing, stopped        -28.0   -       +14.6    0         (13)  -         df57de9 (12)
-top_14   acl_top  routed, ECO, GDS        +14.3   0       +12.2    0         0     2,857     9f30549 (14)
-top_15   acl_top  signed off              +22.2   0       +5.2     0         0     3,332     7a24de4 (15)
-clean_1  both     signed off              +22.2   0       +5.2     0         0     3,332     9ad59b0 (16)
-top_16a  acl_top  routed, slew miss       +30.4   0       +10.1    0         0     3,357     e66ead9 (17)
-top_16b  acl_top  routed, not kept        +29.6   0       +3.4     0         0     -         - (18)
-top_16   acl_top  signed off              +30.4   0       +10.1    0         0     3,357     8a36598 (19)
-clean_2  both     stopped in top route    -       -       -        0         -     -         e66ead9 (20)
-=======  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
+=========  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
+Run        Level    Stage reached           WNS ps  TNS ps  Hold ps  Overflow  DRC   Area um2  Commit
+=========  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
+top_1      acl_top  global place, stopped   -       -       -        0.43 (2)  -     -         5a71382
+top_2      acl_top  repaired, not legal     -173.7  -270.6  -        not kept  -     -         563d6d1 (3)
+top_3      acl_top  placed, repaired        -50.3   -50.3   -        0.099     -     -         563d6d1
+top_4      acl_top  placed, repaired        +17.1   0       +9.8     0.099     -     2,137     3a366cc
+top_5      acl_top  placed, repaired        -89.8   -1378   -        not kept  -     -         1dac313
+top_6      acl_top  placed, repaired        -270.8  -13012  -        not kept  -     -         1dac313 (4)
+top_7      acl_top  placed, repaired        +14.1   0       +9.8     0.070     -     2,137     6b76f0d (5)
+top_8      acl_top  placed with scan        +20.0   0       -        -         -     -         17110a4
+top_9      acl_top  clock tree, not kept    -171.7  -3964   -128.6   -         -     -         - (6)
+top_10     acl_top  clock tree, repaired    +1.7    0       +8.1     -         -     -         610e1a8 (7)
+top_11     acl_top  global route, repaired  -88.0   -1899   -40.0    0         (9)   -         dc8c124 (8)
+top_12     acl_top  global route, repaired  -0.2    -0.2    -25.5    0         (11)  -         df4aca5 (10)
+top_13     acl_top  routing, stopped        -28.0   -       +14.6    0         (13)  -         df57de9 (12)
+top_14     acl_top  routed, ECO, GDS        +14.3   0       +12.2    0         0     2,857     9f30549 (14)
+top_15     acl_top  signed off              +22.2   0       +5.2     0         0     3,332     7a24de4 (15)
+clean_1    both     signed off              +22.2   0       +5.2     0         0     3,332     9ad59b0 (16)
+top_16a    acl_top  routed, slew miss       +30.4   0       +10.1    0         0     3,357     e66ead9 (17)
+top_16b    acl_top  routed, not kept        +29.6   0       +3.4     0         0     -         - (18)
+top_16     acl_top  signed off              +30.4   0       +10.1    0         0     3,357     8a36598 (19)
+clean_2    both     stopped in top route    -       -       -        0         -     -         e66ead9 (20)
+top_eco_1  acl_top  kit-update ECO, GDS     +18.3   0       +10.2    -         0     -         854a652 (21)
+=========  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
 that commit without the vote by loads and with legalization at the default
@@ -157,7 +158,9 @@ over the slew limit; (18) a 35% slew margin in the ECO route, 5 pins
 over; (19) run top_16a with the slew stage after the flavor swaps;
 timing is sign-off's; (20) stopped after its partition (byte-equal to
 run top_15's, signed off) and its top's detailed route (byte-equal to
-run top_16's).
+run top_16's); (21) the kit-update ECO of run top_16 on the updated kit
+with the ECO partition's views, six slew drivers sized; timing from
+``eco/timing.py``, which equals sign-off's.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -166,7 +169,7 @@ top_8_scan_tree.rst (runs top_8 to top_10), top_11_route.rst (run
 top_11), top_12_track_grid.rst (run top_12) and top_14_route.rst (runs
 top_13 and top_14), top_15_rebuild.rst (run top_15),
 clean_1_make_signoff.rst (run clean_1) and top_16_clock_tree.rst (runs
-top_16a, top_16b, top_16 and clean_2). The picture top_16_clock.png shows
+top_16a, top_16b, top_16 and clean_2) and top_eco.rst (run top_eco_1). The picture top_16_clock.png shows
 run top_16's clock cells (``make top-clock-picture``). The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
 same timing figures up to global route).

@@ -80,6 +80,26 @@ to     = ["u_level*.scan_in"]
 modes  = ["func"]
 reason = "scan chain inputs into the partitions' chains: in functional mode scan_en is low, so the partitions' scan flops take functional data, and the tester holds the scan pins still; shift mode times them against clk as data"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["req_level"]
+reason = "request level of the four-phase register handshake, into the core through acl_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ack_level"]
+reason = "acknowledge level of the handshake, back to reg_clk through acl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["held_addr", "held_wdata", "held_write"]
+reason = "held in reg_clk flops from the request until the acknowledge, read by the core only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ack_rdata"]
+reason = "read data held in the core until the request falls, captured on reg_clk when the synchronized acknowledge rises"
+
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
@@ -87,12 +107,13 @@ reason = "scan chain inputs into the partitions' chains: in functional mode scan
 # cells are legalized with every signed-off cell locked, and the partitions
 # and pins never move. Two slew drivers that the repair sized up are wider
 # than before, and legalization moved them along their rows into the room
-# that the fill left.
+# that the fill left. The clock tree gains one buffer ahead of the key
+# input registers' subtree.
 [frozen]
 start  = "build/top/6_final.odb"
 keep   = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree", "logic"]
-except = ["wire7728", "wire7738"]
-reason = "wire buffers resized for slew (BUFx4f to BUFx10, BUFx6f to BUFx24) moved 1.1 um and 1.0 um in their rows by legalization"
+except = ["wire7728", "wire7738", "eco_key_clock_delay8453"]
+reason = "wire buffers resized for slew (BUFx4f to BUFx10, BUFx6f to BUFx24) moved 1.1 um and 1.0 um in their rows by legalization; the added clock buffer holds the key input registers within the port skew limit of the clock's mean arrival on the raised capacitance"
 
 # ----------------------------------------------------------------------------
 # ECO targets

@@ -125,7 +125,9 @@ top_16a    acl_top  routed, slew miss       +30.4   0       +10.1    0         0
 top_16b    acl_top  routed, not kept        +29.6   0       +3.4     0         0     -         - (18)
 top_16     acl_top  signed off              +30.4   0       +10.1    0         0     3,357     8a36598 (19)
 clean_2    both     stopped in top route    -       -       -        0         -     -         e66ead9 (20)
-top_eco_1  acl_top  kit-update ECO, GDS     +18.3   0       +10.2    -         0     -         854a652 (21)
+top_eco_1  acl_top  ECO, sign-off fail      +18.3   0       +10.2    -         0     -         854a652 (21)
+top_eco_2  acl_top  ECO, SIGNOFF_2          +18.3   0       +6.7     -         0     -         984c6c1 (22)
+clean_3    both     CLEAN_3_STAGE           -       -       -        -         -     -         305a116 (23)
 =========  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -160,7 +162,11 @@ timing is sign-off's; (20) stopped after its partition (byte-equal to
 run top_15's, signed off) and its top's detailed route (byte-equal to
 run top_16's); (21) the kit-update ECO of run top_16 on the updated kit
 with the ECO partition's views, six slew drivers sized; timing from
-``eco/timing.py``, which equals sign-off's.
+``eco/timing.py``, which equals sign-off's; sign-off failed on the port
+skew of the key input registers at FF and on two configuration slips;
+(22) run top_eco_1 with one clock buffer ahead of the key input
+registers' subtree; (23) ``make signoff`` from a clean clone of commit
+305a116 (CLEAN_3_NOTE).
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -169,7 +175,8 @@ top_8_scan_tree.rst (runs top_8 to top_10), top_11_route.rst (run
 top_11), top_12_track_grid.rst (run top_12) and top_14_route.rst (runs
 top_13 and top_14), top_15_rebuild.rst (run top_15),
 clean_1_make_signoff.rst (run clean_1) and top_16_clock_tree.rst (runs
-top_16a, top_16b, top_16 and clean_2) and top_eco.rst (run top_eco_1). The picture top_16_clock.png shows
+top_16a, top_16b, top_16 and clean_2), top_eco.rst (runs top_eco_1 and
+top_eco_2) and clean_3_make_signoff.rst (run clean_3). The picture top_16_clock.png shows
 run top_16's clock cells (``make top-clock-picture``). The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
 same timing figures up to global route).

@@ -1,9 +1,9 @@
-=========================================
-Run top_eco_1: kit-update ECO of the top
-=========================================
+========================================================
+Runs top_eco_1 and top_eco_2: kit-update ECO of the top
+========================================================
 
-Run top_eco_1 closes the kit update (section 16 of the specification) on
-the signed-off top of run top_16, by the ECO of section 16.5. It read a
+Runs top_eco_1 and top_eco_2 close the kit update (section 16 of the specification) on
+the signed-off top of run top_16, by the ECO of section 16.5. Each read a
 copy of run top_16's ``top/6_final.odb``, the ECO partition of run
 part_eco_1 (``part_eco/4_final.odb``, equal by SHA-1 after the stage
 scripts were renamed) with its views written on the updated kit by ``make
@@ -49,8 +49,7 @@ With the names escaped, six drivers were sized and no pin was left::
    slew sizing wire7738: BUFx6f_ASAP7_75t_L to BUFx24_ASAP7_75t_L, worst load 297.8 ps
    Slew sizing: 6 drivers sized, 0 pins left
 
-Setup and hold needed no repair, so no swap, buffer or delay cell was
-added. The route stage took out 229 fill and decap cells around the six
+Setup and hold needed no repair, so no swap or delay cell was added. The route stage took out 229 fill and decap cells around the six
 resized cells, legalized them with 143,428 cells locked (largest
 displacement 1.1 um), and routed their 12 nets again in 15 minutes::
 
@@ -64,7 +63,7 @@ with the ECO partition's layout merged. The total wire length went from
 2. Results
 ==========
 
-The slack of the start and the ECO database on the updated kit, from
+The slack of the start and run top_eco_1's database on the updated kit, from
 ``eco/timing.py --level top`` (one session a corner and mode in sign-off's
 order), is listed below in ps. Slew is the count of pins over the limit.
 
@@ -87,7 +86,7 @@ Clock slew at the registers is 41.71 ps at SS, 33.72 ps at TT and
 parasitics: the outputs of level 7 that the top leaves unconnected
 (``out_key``, ``out_node``, ``out_wake``).
 
-The ECO changed 6 of the start's 21,339 logic instances, all resized
+Run top_eco_1 changed 6 of the start's 21,339 logic instances, all resized
 drivers::
 
    resized                       6
@@ -103,26 +102,93 @@ configuration's [frozen] table with that reason::
 
    fail placement: 2 changes: wire7728 (was 561.168 280.53 MX, is 562.248 280.53 MX), wire7738 (was 562.302 285.39 MX, is 561.33 285.39 MX)
 
+Run top_eco_1's sign-off failed on three checks::
+
+   fail unlisted/func: 83 crossings with no [[crossing]] entry: ack_level (clk) to u_reg_port.u_ack_sync.meta (reg_clk), ...
+   fail port_skew/func/FF/clk: 0.048371 ns (at most 0.04545), u_key_input.input_key[117]$_DFF_P_/CLK at 0.3773, mean 0.4257; 203 of 389 port registers over
+   fail acl_part: no run of its own has judged this GDS; see 'signoff help levels'
+
+The configuration had been copied from the frozen top's without the
+synchroniser and qualified crossing entries, which follow a [[fault]]
+entry there, and now holds them. The partition ECO's own sign-off output
+had not yet been copied into this build folder when the levels check ran.
+
+The port skew is the ECO's own miss. Sign-off holds every port register
+within 5% of the period of the clock's mean arrival. The key input
+registers sit at the west edge on the shortest branch of the tree, and
+arrived 42.2 ps ahead of the mean at FF in run top_16. The raised
+capacitance slows the long branches more, and the gap grew to 48.4 ps
+while the registers themselves moved by 1.4 ps. The subtree of their clock
+gate (``_17207_``, its buffer ``clock_tree_159``, root ``clock_tree_158``,
+4, 16 and 37 buffers below) was timed with trial changes in one session a
+corner, in the project's own terms (the mean over every register of
+``clk``, which reads 3 ps above sign-off's figure):
+
+.. table:: Key input registers ahead of the mean arrival, trial changes
+
+   ==============================  ======  ======  ======  ==============
+   Change                          SS ps   TT ps   FF ps   Hold at FF ps
+   ==============================  ======  ======  ======  ==============
+   none                            47.8    48.0    51.2    +10.16
+   37 leaf buffers LVT to RVT      41.8    -       49.3    +10.16
+   ``BUFx2`` ahead of the root     31.9    37.4    43.8    +10.16
+   ``BUFx4`` ahead of the root     26.8    33.4    40.3    +6.56
+   ==============================  ======  ======  ======  ==============
+
+Run top_eco_2 places a ``BUFx2`` ahead of the root, beside it. Its first
+route stopped in legalization (DPL-0036), because the root lies in the
+west column's region, which the new cell had not joined. With the cell in
+the root's group, 7 cells were legalized (largest displacement 1.1 um), 14
+nets routed in 13 minutes to no marker, and 280 fill cells placed. The
+first sign-off of run top_eco_2 was stopped once its frozen check failed
+on the root, whose driver had changed::
+
+   fail clock_tree: 1 changes: clock_tree_158 (was BUFx12_ASAP7_75t_L on clock_tree_159.Y ..., is BUFx12_ASAP7_75t_L on eco_key_clock_delay8453.Y ...)
+
+The root stands under ``except`` with the new buffer.
+
+.. table:: acl_top after run top_eco_2, from ``eco/timing.py``
+
+   ======  =====  =======  ======  ======  ========
+   Corner  Mode   Setup    Hold    Slew    Clock
+                                           slew
+   ======  =====  =======  ======  ======  ========
+   SS      func   +18.34   +29.50  0       41.71
+   SS      shift  +449.57  +29.50  0       41.71
+   TT      func   +195.55  +14.60  0       33.72
+   TT      shift  +582.89  +14.60  0       33.72
+   FF      func   +274.21  +6.74   0       31.21
+   FF      shift  +653.67  +6.74   0       31.21
+   ======  =====  =======  ======  ======  ========
+
+Hold at FF fell from +10.16 ps to +6.74 ps on paths captured under the
+delayed gate. The ECO check of run top_eco_2::
+
+   added                         1
+   resized                       6
+   changed                       7  0.033% (limit under 6%, at most 1280)
+   moved, not counted            2
+   ECO-CHECK PASS
+
 SIGNOFF_RESULT
 
 3. Faults
 =========
 
-``tests/faults/eco_fault.sh top`` planted each fault in a copy of the ECO
-database and timed the frozen top on the updated kit::
+``tests/faults/eco_fault.sh top`` (``make top-eco-fault``) planted each
+fault in a copy of run top_eco_2's database and timed the frozen top on
+the updated kit. Every fault was caught (14 min)::
 
    FAULT CAUGHT: withdrawn: MISS  withdrawn cells: 1 instances, first ack_rdata\[11\]$_SDFFE_PN0P_ (SDFHx1_ASAP7_75t_SL)
    FAULT CAUGHT: signoff_withdrawn: sign-off structure:run error: corner TT has no Liberty for SDFHx1_ASAP7_75t_SL
-   FAULT CAUGHT: changes: MISS  changed instances: 1606 of 21339, 7.526%, not under 6%
-   FAULT CAUGHT: signoff_changes: sign-off goals:changed_instances_pct fail: 7.5261 (at most 6)
+   FAULT CAUGHT: changes: MISS  changed instances: 1607 of 21339, 7.531%, not under 6%
+   FAULT CAUGHT: signoff_changes: sign-off goals:changed_instances_pct fail: 7.5308 (at most 6)
+   FAULT CAUGHT: block_moved: MISS  blocks and memories: 1 changed, first u_level0
    FAULT CAUGHT: frozen_timing: MISS  SS func: 6 slew and 0 capacitance violations
 
-The moved-partition fault was not planted in that run, because the
-database refuses to move a FIRM instance (ODB-0359). With the instance set
-to PLACED first, the planted copy failed the ECO check::
-
-   MISS  blocks and memories: 1 changed, first u_level0
-   ECO-CHECK FAIL
+In an earlier try the moved-partition fault was not planted, because the
+database refuses to move a FIRM instance (ODB-0359). The plant script now
+sets the instance PLACED first.
 
 4. Hand-off
 ===========

@@ -49,6 +49,8 @@ name = "acl_part"
 lef  = "build/part_eco/views/acl_part.lef"
 gds  = "build/part_eco/4_final.gds"
 lib  = { slow = "build/part_eco/views/acl_part_slow.lib", typical = "build/part_eco/views/acl_part_typical.lib", fast = "build/part_eco/views/acl_part_fast.lib" }
+# The partition's ECO is judged by its own configuration, under its own name
+report = "build/signoff/acl_part_eco/report.json"
 
 # Modes
 [[mode]]
@@ -108,12 +110,14 @@ reason = "read data held in the core until the request falls, captured on reg_cl
 # and pins never move. Two slew drivers that the repair sized up are wider
 # than before, and legalization moved them along their rows into the room
 # that the fill left. The clock tree gains one buffer ahead of the key
-# input registers' subtree.
+# input registers' subtree, which changes its root's driver. The sized
+# buffers are named as in run top_16's database, and a frozen top rebuilt
+# to other names needs them listed again.
 [frozen]
 start  = "build/top/6_final.odb"
 keep   = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree", "logic"]
-except = ["wire7728", "wire7738", "eco_key_clock_delay8453"]
-reason = "wire buffers resized for slew (BUFx4f to BUFx10, BUFx6f to BUFx24) moved 1.1 um and 1.0 um in their rows by legalization; the added clock buffer holds the key input registers within the port skew limit of the clock's mean arrival on the raised capacitance"
+except = ["wire7728", "wire7738", "eco_key_clock_delay*", "clock_tree_158"]
+reason = "wire buffers resized for slew (BUFx4f to BUFx10, BUFx6f to BUFx24) moved 1.1 um and 1.0 um in their rows by legalization; the added clock buffer, which now drives the key input subtree's root clock_tree_158, holds the key input registers within the port skew limit of the clock's mean arrival on the raised capacitance"
 
 # ----------------------------------------------------------------------------
 # ECO targets

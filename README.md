@@ -23,42 +23,40 @@ partition is in `runs/part_place.png`.
 
 ## Status
 
-The partition was built and signed off in run top_15 (`SIGNOFF PASS
-acl_part`) and repeated byte for byte from a clean clone in runs clean_1
-and clean_2 (clean_2: `SIGNOFF PASS acl_part`, 30 checks, with the locked
-die-area goal). The top was rebuilt in run top_16 with register trees
-built from the floorplan (specification section 11.1) and a slew stage
-after the flavor swaps, and signed off: `SIGNOFF PASS acl_top` (29 checks,
-setup +30.4 ps at SS, hold +10.1 ps at FF, clock slew 32.2 ps at TT), its
-figures recorded in `runs/signoff.csv` (`runs/top_16_clock_tree.rst`). On
-run top_16 the own checks pass: the clock tree across the hierarchy (worst
-141.9 ps at SS and 108.2 ps at FF against 158 ps, was 189.5 ps on 12 pins),
-flat timing (setup +5.02 ps, hold +8.99 ps across boundaries), IR drop per
-rail (1.38% VDD, 1.52% VSS), level targets (no SLVT flop), scan shift, the
-epoch loop (+300.0 ps at SS), the port budgets, the sizes and idle power
-(2.86% partition, 4.87% block, no gate open in idle). The four-state check,
-the gate probe and the kit check passed on run top_16a, which differs from
-run top_16 by the slew stage's 3 buffers.
+**Frozen build.** The partition was signed off in run top_15 (`SIGNOFF
+PASS acl_part`, 30 checks) and repeated byte for byte from clean clones in
+runs clean_1, clean_2 and clean_3. The top was rebuilt in run top_16 with
+register trees built from the floorplan (specification section 11.1) and
+a slew stage after the flavor swaps, and signed off: `SIGNOFF PASS acl_top`
+(29 checks, setup +30.4 ps at SS, hold +10.1 ps at FF, clock slew 32.2 ps
+at TT), its figures recorded in `runs/signoff.csv`
+(`runs/top_16_clock_tree.rst`). On run top_16 the own checks pass: the
+clock tree across the hierarchy (worst 141.9 ps at SS and 108.2 ps at FF
+against 158 ps), flat timing (setup +5.02 ps, hold +8.99 ps across
+boundaries), IR drop per rail (1.38% VDD, 1.52% VSS), level targets (no
+SLVT flop), scan shift, the epoch loop (+300.0 ps at SS), the port budgets,
+the sizes and idle power (2.86% partition, 4.87% block). CLEAN_3_STATUS
+
+**Kit-update ECO build.** Both levels are closed on the updated kit by ECO
+(specification section 16), each from its frozen database:
+
+| Level      | Run        | Changed instances        | Setup at SS | Hold at FF | Sign-off                       |
+|------------|------------|--------------------------|-------------|------------|--------------------------------|
+| `acl_part` | part_eco_1 | 213 flavor swaps, 0.814% | +7.20 ps    | +10.30 ps  | `SIGNOFF PASS acl_part_eco`, 29 checks |
+| `acl_top`  | top_eco_2  | 7 (6 sized, 1 added), 0.033% | +18.34 ps | +6.74 ps | TOP_ECO_SIGNOFF |
+
+Neither level held a withdrawn instance. At the top, six long nets to the
+turn register broke the slew limit on the raised capacitance and their
+drivers were sized up, and one clock buffer holds the key input registers
+within sign-off's port skew of the mean clock arrival (`runs/top_eco.rst`,
+`runs/part_eco.rst`). ECO_CHECKS_STATUS `make handoff` writes and reads back
+the views of both builds (`build/handoff`, `build/handoff_eco`).
+
+**Release 1.0 is not declared.** It needs one clean-checkout `make
+signoff` with both ECOs, which now runs every level, all four sign-off
+configurations, the own checks of both builds and the hand-off, and
+`signoff run --release` on each configuration. Neither has run yet.
 `signoff/pending` is empty.
-
-Run top_16 was made by the flow's stage commands from run top_15's placed
-database, not by `make signoff` from a clean clone. Run clean_2 (commit
-e66ead9) repeated run top_16's top byte for byte up to the detailed route
-and was stopped there when the slew miss was found, so a clean-checkout
-`make signoff` of the current commit is still to be run. It now also runs
-the partition's kit-update ECO and its sign-off.
-
-The kit-update ECO of the partition is built (`make part-eco`,
-`runs/part_eco.rst`): no withdrawn instance, 213 flavor swaps (0.81% of
-instances) take setup at SS on the updated kit from -13.66 ps to +7.20 ps,
-and `signoff/acl_part_eco.toml` gives `SIGNOFF PASS acl_part_eco`. On run
-top_16a the updated kit leaves the top at +18.3 ps setup at SS and 33.7 ps
-clock slew at TT, with an estimated 9 changed instances
-(`runs/kit_update_estimate.rst` holds run top_15's figures). The top's ECO
-and the hand-off of the ECO build are not done. `make eco-checks` runs the
-own checks on the ECO databases. With the frozen top in place of the top's
-ECO all seven passed (run eco_checks_1, `runs/eco_checks.rst`), which shows
-the inputs are read but gives no figure of the ECO build.
 
 **RTL freeze.** The RTL is frozen at commit 3f82d9c, the RTL that both
 signed-off levels were built from. A later change to `rtl/` needs a reason

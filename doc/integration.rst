@@ -171,18 +171,23 @@ another flavor, and the limit is under 6% of the level's logic instances.
    Level       Logic instances  Changed                    Share               Run
    ==========  ===============  =========================  ==================  ===========
    acl_part    26,158           213 flavor swaps           0.814%              part_eco_1
-   acl_top     21,339           6 drivers sized for slew   0.028%              top_eco_1
+   acl_top     21,339           6 drivers sized for slew,  0.033%              top_eco_2
+                                1 clock buffer added
    ==========  ===============  =========================  ==================  ===========
 
 On the updated kit the partition's setup slack at SS is +7.20 ps and the
-top's +18.34 ps, and hold at FF is +10.30 ps and +10.16 ps.
+top's +18.34 ps, and hold at FF is +10.30 ps and +6.74 ps. The added clock
+buffer delays the key input registers by about 7 ps at FF and 17 ps at
+SS. The port budgets were not measured again on the ECO build. In the
+trial session that chose the buffer, the worst hold into the key input
+registers at FF was +24.7 ps.
 
 9. Open Items
 =============
 
 The frozen build is signed off on the build of run top_16 (``SIGNOFF PASS
 acl_part`` and ``SIGNOFF PASS acl_top``, every corner and both modes), and
-the ECO build on runs part_eco_1 and top_eco_1. The items below are open.
+the ECO build on runs part_eco_1 and top_eco_2. The items below are open.
 
 * The IR-drop check feeds the M9 grid from bump positions that the project
   assumed (``scripts/bumps.py``, one bump per rail on a 43.2 um grid);

@@ -46,3 +46,48 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+
+# ----------------------------------------------------------------------------
+# Repair summaries
+# ----------------------------------------------------------------------------
+# Worst slack and TNS at each loaded corner, in ps, with the slew and
+# capacitance violations; written to file and echoed
+proc write_summary {file} {
+  set lines [lmap corner $::flow_corners {
+    format "%s setup_wns_ps %.2f tns_ps %.2f hold_wns_ps %.2f" $corner [sta::worst_slack -max -corner $corner] \
+      [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
+  }]
+  lappend lines [format "slew_violations %d cap_violations %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  set handle [open $file w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap corner $::flow_corners { sta::worst_slack -min -corner $corner }]]
+}
+
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc report_repair {masters} {
+  set changed 0
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    }
+  }
+  set removed [expr {[dict size $masters] + $added - [llength [[ord::get_db_block] getInsts]]}]
+  puts "Repair: $changed instances with another master, $added added, $removed removed"
+}

@@ -42,31 +42,11 @@ source $sdc_file
 set_propagated_clock [all_clocks]
 read_parasitics
 
-proc write_summary {file} {
-  set lines [lmap corner $::flow_corners {
-    format "%s setup_wns_ps %.2f tns_ps %.2f hold_wns_ps %.2f" $corner [sta::worst_slack -max -corner $corner] \
-      [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
-  }]
-  lappend lines [format "slew_violations %d cap_violations %d" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
-  set handle [open $file w]
-  puts $handle [join $lines \n]
-  close $handle
-  puts [join $lines \n]
-}
-
-proc worst_hold {} {
-  return [tcl::mathfunc::min {*}[lmap corner $::flow_corners { sta::worst_slack -min -corner $corner }]]
-}
-
 write_summary $report_dir/2_repair_before.txt
 report_checks -path_delay max -corner SS -group_path_count 10 -format end > $report_dir/2_repair_before_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -format end > $report_dir/2_repair_before_hold.rpt
 
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [instance_masters]
 
 # ----------------------------------------------------------------------------
 # Slew by driver sizing
@@ -288,17 +268,7 @@ write_summary $report_dir/2_repair_after.txt
 report_checks -path_delay max -corner SS -group_path_count 10 -format end > $report_dir/2_repair_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -format end > $report_dir/2_repair_hold.rpt
 
-set changed 0
-set added 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr changed
-  }
-}
-puts "Repair: $changed instances with another master, $added added, [expr {[dict size $masters] + $added - [llength [[ord::get_db_block] getInsts]]}] removed"
+report_repair $masters
 
 write_db $eco_dir/2_repair.odb
 foreach corner $flow_corners {

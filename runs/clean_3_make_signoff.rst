@@ -40,11 +40,17 @@ sizes              6 s         pass    classes of both levels
 gate_probe         61 s        pass    12 bench runs, 53 epoch drains, no miss
 kit_update         28 s        pass    derived kit against the installed one
 kit_estimate       665 s       pass    top: 3 slew drivers, 3 changes (0.014%)
-part_eco           PART_ECO_TIME    PART_ECO_RESULT
-part_eco_signoff   PART_ECO_SO_TIME    PART_ECO_SO_RESULT
+part_eco           9 min       pass    213 swaps, 0.814%, database equal to run part_eco_1
+part_eco_signoff   18 min      pass    ``SIGNOFF PASS acl_part_eco: 31 passed``
 =================  ==========  ======  =====================================================
 
-CLEAN_3_END
+The run ended at 18:52 UTC, 4 hours 25 minutes after its start, and the
+script and make ended with::
+
+  21 passed, 0 failed
+
+Make's exit status was 0. The partition's ECO database came out equal by
+SHA-1 to run part_eco_1's (``4_final.odb`` ``83f31003b87f``).
 
 2. Databases
 ============

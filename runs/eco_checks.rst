@@ -1,6 +1,6 @@
-=================================================
-Run eco_checks_1: own checks on the ECO databases
-=================================================
+===============================================================
+Runs eco_checks_1 and eco_checks_2: own checks on the ECO build
+===============================================================
 
 The project's own checks take their databases, sign-off outputs, chain
 reports and Liberty folder from make variables and the environment, and
@@ -134,11 +134,52 @@ derived Liberty with the partition's sign-off SPEF. The fault was caught in
    FLAT-TIMING FAIL
    FAULT CAUGHT: withdrawn SDFHx1_ASAP7_75t_SL in every copy of the partition
 
-5. Not checked
-==============
+5. Not checked in run eco_checks_1
+==================================
 
 The top's ECO database and its sign-off output were not available, so no
-check has run on them and no figure of the ECO build as a whole exists.
-The fault was run with the frozen top in place of the top's ECO. The
+check ran on them in that run. The fault was run with the frozen top in
+place of the top's ECO. The
 clock-group check (``scripts/clock_groups.py``), the epoch loop, the port
 budgets and the sizes are not part of ``make eco-checks``.
+
+6. Run eco_checks_2 on the ECO build
+====================================
+
+Run eco_checks_2 ran ``make eco-checks NUM_THREADS=2`` on run top_eco_2's
+database, with the partition of run part_eco_1. The sign-off outputs were
+copies: the partition's from run part_eco_1's sign-off and the top's from
+the first whole sign-off of run top_eco_2 (the run that failed only its
+levels check), given as ``ECO_CHECK_PART_OUT`` and ``ECO_CHECK_TOP_OUT``.
+All seven checks passed.
+
+.. table:: Run eco_checks_2, the ECO build
+
+   ==============  ===========================================================  ======
+   Check           Figures                                                      Time
+   ==============  ===========================================================  ======
+   four-state      402 samples, no unknown control output                       14 s
+   flat-timing     setup +7.20 ps at SS, hold +0.55 ps at FF across a           302 s
+                   partition boundary, no cell without Liberty
+   clock-tree      launch later 137.1 ps, capture later 147.4 ps at SS,         226 s
+                   113.8 and 114.9 ps at FF, 158 ps allowed
+   ir-total        IR_FIGURES                                                   1 s
+   level-targets   SLVT 3.34 % partition, 0.59 % top, 3.09 % whole, no SLVT     15 s
+                   flop or latch
+   idle-power      2.84 % partition, 4.86 % block, no clock gate open in idle   590 s
+   scan-shift      4 partition and 20 top chains pass                           136 s
+   ==============  ===========================================================  ======
+
+IR_NOTE
+
+Flat hold across a partition boundary is +0.55 ps at FF, against +6.74 ps
+for the top timed alone by the partition's views and +9.23 ps in run
+clean_3's frozen build. The worst paths run from the key input block's
+output registers into level 0's key registers::
+
+   0.55  372.34   476.7  0,top  u_key_input.out_key[19]$_DFF_P_/QN -> u_level0/a_key[19]_reg/D
+
+Those output registers hang under the same clock gate as the key input
+registers, so the ECO's clock buffer launches them later too. The check
+passes, but the margin is thin, and sign-off, which times the top by the
+partition's views, does not hold it.

@@ -127,7 +127,7 @@ top_16     acl_top  signed off              +30.4   0       +10.1    0         0
 clean_2    both     stopped in top route    -       -       -        0         -     -         e66ead9 (20)
 top_eco_1  acl_top  ECO, sign-off fail      +18.3   0       +10.2    -         0     -         854a652 (21)
 top_eco_2  acl_top  ECO, SIGNOFF_2          +18.3   0       +6.7     -         0     -         984c6c1 (22)
-clean_3    both     CLEAN_3_STAGE           -       -       -        -         -     -         305a116 (23)
+clean_3    both     signed off              +29.5   0       +10.5    0         0     3,357     305a116 (23)
 =========  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -166,7 +166,9 @@ with the ECO partition's views, six slew drivers sized; timing from
 skew of the key input registers at FF and on two configuration slips;
 (22) run top_eco_1 with one clock buffer ahead of the key input
 registers' subtree; (23) ``make signoff`` from a clean clone of commit
-305a116 (CLEAN_3_NOTE).
+305a116, every step passed; the partition equal to run top_15's, the top
+apart from run top_16's from the mirroring after the tree's repair on,
+timing is sign-off's.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5

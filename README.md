@@ -35,7 +35,18 @@ clock tree across the hierarchy (worst 141.9 ps at SS and 108.2 ps at FF
 against 158 ps), flat timing (setup +5.02 ps, hold +8.99 ps across
 boundaries), IR drop per rail (1.38% VDD, 1.52% VSS), level targets (no
 SLVT flop), scan shift, the epoch loop (+300.0 ps at SS), the port budgets,
-the sizes and idle power (2.86% partition, 4.87% block). CLEAN_3_STATUS
+the sizes and idle power (2.86% partition, 4.87% block). Run clean_3, `make signoff` from a clean clone of
+commit 305a116, passed every step and exited 0 (21 steps, 4 h 25 min,
+`runs/clean_3_make_signoff.rst`): `SIGNOFF PASS acl_part` (30 checks),
+`SIGNOFF PASS acl_top` (31 checks, record within tolerance of run top_16,
+setup +29.5 ps at SS, hold +10.5 ps at FF), every own check, and the
+partition's ECO with `SIGNOFF PASS acl_part_eco` (31 checks). Its
+partition repeated run top_15's byte for byte. Its top did not repeat run
+top_16's: the mirroring step after the tree's repair (`optimize_mirroring`)
+mirrored 2,203 cells where run top_16 mirrored 2,202, and the two tops
+differ from there on, within the sign-off record's tolerance. Later
+commits change the ECO, hand-off and own-check scripts and the documents,
+and no stage of the frozen flow.
 
 **Kit-update ECO build.** Both levels are closed on the updated kit by ECO
 (specification section 16), each from its frozen database:
@@ -70,39 +81,42 @@ figures are from the whole sign-off run of partition run 16, repeated
 exactly by the rebuild of run top_15 (the routed database after its ECO),
 with extracted parasitics and the memory's typical-only view derated by
 10%. Top figures are from the whole sign-off run of run top_16 where the run column says so, else of run top_15. A dash
-means that no run has measured it.
+means that no run has measured it. The ECO column gives the kit-update
+ECO build on the updated kit, from the runs that it names (scripts of
+commit 984c6c1). "same RTL" marks a figure of the RTL and bench, which the
+ECO does not change.
 
-| Target                                   | Limit               | Measured                                    | Run, commit                    |
-|------------------------------------------|---------------------|---------------------------------------------|--------------------------------|
-| Setup at SS, partition (909 ps)          | WNS >= 0            | +5.0 ps, routed, sign-off                   | part run 16, 30a7265           |
-| Hold at FF, partition                    | >= 0                | +10.1 ps, routed, sign-off                  | part run 16, 30a7265           |
-| Setup at SS, top (909 ps)                | WNS >= 0            | +30.4 ps, routed, sign-off                  | top_16, 8a36598                |
-| Hold at FF, top                          | >= 0                | +10.1 ps, routed, sign-off                  | top_16, 8a36598                |
-| Clock arrival between levels             | <= 158 ps           | 141.9 ps at SS, 108.2 ps at FF (clock tree check) | top_16, 8a36598          |
-| Clock-pin slew at TT, top                | <= 60 ps            | 32.2 ps (was 57.9 ps in top_15)             | top_16, 8a36598                |
-| Key input budget (360 ps)                | slack >= 0          | +59.4 ps setup at SS, +20.2 ps hold at FF   | top_16, 8a36598                |
-| Result output budget (410 ps)            | slack >= 0          | +277.3 ps setup at SS, +36.8 ps hold at FF  | top_16, 8a36598                |
-| Register port budget (2.0 ns in and out) | slack >= 0          | in +1,663.0 ps setup, +18.6 ps hold; out +1,755.9 ps setup, +69.8 ps hold | top_16, 8a36598 |
-| Lookup slots (bench workload)            | >= 99.9 %           | 100.0 %                                     | partition sign-off, a1e90ec    |
-| Lookup latency                           | <= 40 cycles        | 36 cycles                                   | partition sign-off, a1e90ec    |
-| Epoch loop in one cycle                  | one cycle           | +300.0 ps setup at SS, worst of 9 loop paths, routed; drain at the last retire 53 times in 12 bench runs, no miss | top_16, 8a36598 and f4008e4 |
-| SLVT share                               | <= 25 % of cells    | 3.2 % partition, 0.6 % top, 3.0 % whole (routed); no SLVT flop or latch | top_16, 8a36598 |
-| Partition utilization                    | 52.15 to 54.00 %    | 53.04 % synthesized cells, taps, macros; 54.84 % placed and 57.49 % routed with inserted cells, as figures | top_15, 4f569ff |
-| Channels between partitions              | <= 12 um            | 7.56 and 10.80 um                           | top_7, 6b76f0d                 |
-| Idle standard-cell power vs full load    | <= 15 %             | 2.86 % partition, 4.85 % block (routed)     | top_15, 7a24de4                |
-| Static IR drop, partition                | <= 1.0 % (of 2.5 %) | 0.31 % (2.18 mV)                            | part run 16, 30a7265           |
-| Static IR drop, top plus partition       | <= 2.5 % per rail   | 1.38 % VDD, 1.52 % VSS (sign-off voltages)   | top_16, 8a36598                |
-| Partition clock latency and skew (SS)    | -                   | 318 ps, skew 48 ps                          | part run 16, 30a7265           |
-| Partition power, workload (TT)           | -                   | 23.2 mW, memories 17.6 mW                   | part run 16, 30a7265           |
-| Partition cells (plan 26,200)            | estimate            | 19,090 synthesized, 20,966 placed, 26,158 signed off | top_15, 4f569ff      |
-| Top cells (plan 21,500)                  | estimate            | 12,064 synthesized, 13,905 placed, 21,339 signed off | top_16, 8a36598      |
-| Block cells (plan 231,000)               | estimate            | 230,603 signed off (top_15: 230,748)        | top_16, 8a36598                |
-| Mutants, partition (sign-off draw)       | 26 of 30, 14 of 20  | 29 of 30, 20 of 20                          | CI rehearsal, 023c65d          |
-| Coverage, lines and branches, partition  | 90 %                | 100 % lines, 100 % branches                 | CI rehearsal, 023c65d          |
-| Mutants, top (sign-off draw)             | 26 of 30, 14 of 20  | 27 of 30, 18 of 20                          | CI rehearsal, 023c65d          |
-| Coverage, lines and branches, top        | 90 %                | 98.4 % lines, 98.0 % branches               | CI rehearsal, 023c65d          |
-| Scan shift, every chain                  | all pass            | 4 partition and 20 top chains pass, routed  | top_15, 7a24de4                |
-| Protocol models (`make model`)           | no error            | both pass, 2.6 M and 16 k states            | 440c3d5                        |
+| Target                                   | Limit               | Frozen build                                | ECO build (updated kit)                          | Run, commit                    |
+|------------------------------------------|---------------------|---------------------------------------------|--------------------------------------------------|--------------------------------|
+| Setup at SS, partition (909 ps)          | WNS >= 0            | +5.0 ps, routed, sign-off                   | +7.20 ps, sign-off (part_eco_1)                  | part run 16, 30a7265           |
+| Hold at FF, partition                    | >= 0                | +10.1 ps, routed, sign-off                  | +10.30 ps, sign-off (part_eco_1)                 | part run 16, 30a7265           |
+| Setup at SS, top (909 ps)                | WNS >= 0            | +30.4 ps, routed, sign-off                  | +18.34 ps, sign-off (top_eco_2)                  | top_16, 8a36598                |
+| Hold at FF, top                          | >= 0                | +10.1 ps, routed, sign-off                  | +6.74 ps, sign-off (top_eco_2)                   | top_16, 8a36598                |
+| Clock arrival between levels             | <= 158 ps           | 141.9 ps at SS, 108.2 ps at FF (clock tree check) | 147.4 ps at SS, 114.9 ps at FF (eco_checks_2)    | top_16, 8a36598          |
+| Clock-pin slew at TT, top                | <= 60 ps            | 32.2 ps (was 57.9 ps in top_15)             | 33.7 ps (top_eco_2)                              | top_16, 8a36598                |
+| Key input budget (360 ps)                | slack >= 0          | +59.4 ps setup at SS, +20.2 ps hold at FF   | not measured                                     | top_16, 8a36598                |
+| Result output budget (410 ps)            | slack >= 0          | +277.3 ps setup at SS, +36.8 ps hold at FF  | not measured                                     | top_16, 8a36598                |
+| Register port budget (2.0 ns in and out) | slack >= 0          | in +1,663.0 ps setup, +18.6 ps hold; out +1,755.9 ps setup, +69.8 ps hold | not measured                                     | top_16, 8a36598 |
+| Lookup slots (bench workload)            | >= 99.9 %           | 100.0 %                                     | 100.0 % (top_eco_2 sign-off bench)               | partition sign-off, a1e90ec    |
+| Lookup latency                           | <= 40 cycles        | 36 cycles                                   | 36 cycles (top_eco_2 sign-off bench)             | partition sign-off, a1e90ec    |
+| Epoch loop in one cycle                  | one cycle           | +300.0 ps setup at SS, worst of 9 loop paths, routed; drain at the last retire 53 times in 12 bench runs, no miss | not measured                                     | top_16, 8a36598 and f4008e4 |
+| SLVT share                               | <= 25 % of cells    | 3.2 % partition, 0.6 % top, 3.0 % whole (routed); no SLVT flop or latch | 3.34 % partition, 0.59 % top, 3.09 % whole; no SLVT flop (eco_checks_2)| top_16, 8a36598 |
+| Partition utilization                    | 52.15 to 54.00 %    | 53.04 % synthesized cells, taps, macros; 54.84 % placed and 57.49 % routed with inserted cells, as figures | unchanged (213 flavor swaps)                     | top_15, 4f569ff |
+| Channels between partitions              | <= 12 um            | 7.56 and 10.80 um                           | unchanged                                        | top_7, 6b76f0d                 |
+| Idle standard-cell power vs full load    | <= 15 %             | 2.86 % partition, 4.85 % block (routed)     | 2.84 % partition, 4.86 % block (eco_checks_2)    | top_15, 7a24de4                |
+| Static IR drop, partition                | <= 1.0 % (of 2.5 %) | 0.31 % (2.18 mV)                            | 0.31 % (2.19 mV), sign-off (part_eco_1)          | part run 16, 30a7265           |
+| Static IR drop, top plus partition       | <= 2.5 % per rail   | 1.38 % VDD, 1.52 % VSS (sign-off voltages)   | TOTAL_IR                                         | top_16, 8a36598                |
+| Partition clock latency and skew (SS)    | -                   | 318 ps, skew 48 ps                          | not measured                                     | part run 16, 30a7265           |
+| Partition power, workload (TT)           | -                   | 23.2 mW, memories 17.6 mW                   | 23.3 mW, memories 17.6 mW (part_eco_1)           | part run 16, 30a7265           |
+| Partition cells (plan 26,200)            | estimate            | 19,090 synthesized, 20,966 placed, 26,158 signed off | 26,158 (no cell added)                           | top_15, 4f569ff      |
+| Top cells (plan 21,500)                  | estimate            | 12,064 synthesized, 13,905 placed, 21,339 signed off | 21,340 (1 clock buffer added)                    | top_16, 8a36598      |
+| Block cells (plan 231,000)               | estimate            | 230,603 signed off (top_15: 230,748)        | not counted                                      | top_16, 8a36598                |
+| Mutants, partition (sign-off draw)       | 26 of 30, 14 of 20  | 29 of 30, 20 of 20                          | same RTL                                         | CI rehearsal, 023c65d          |
+| Coverage, lines and branches, partition  | 90 %                | 100 % lines, 100 % branches                 | same RTL                                         | CI rehearsal, 023c65d          |
+| Mutants, top (sign-off draw)             | 26 of 30, 14 of 20  | 27 of 30, 18 of 20                          | same RTL                                         | CI rehearsal, 023c65d          |
+| Coverage, lines and branches, top        | 90 %                | 98.4 % lines, 98.0 % branches               | same RTL                                         | CI rehearsal, 023c65d          |
+| Scan shift, every chain                  | all pass            | 4 partition and 20 top chains pass, routed  | 4 partition and 20 top chains pass (eco_checks_2)| top_15, 7a24de4                |
+| Protocol models (`make model`)           | no error            | both pass, 2.6 M and 16 k states            | same RTL                                         | 440c3d5                        |
 
 The mutant and coverage figures are from the CI rehearsal of 023c65d on a
 clean clone. The survivors and why five of them cannot show at the ports
@@ -174,12 +188,16 @@ route), `make top-route`, `make top-gds` (the top through its ECO stages
 to GDS, the partitions merged), `make model`, the own checks `make
 scan-shift idle-power flat-timing clock-tree ir-total level-targets
 gate-probe epoch-loop port-budgets`, the instance classes `make sizes`,
-`make handoff` (the hand-off views of both levels, read back; `make
-handoff-fault` damages copies of them), `make kit-update
+`make handoff` (the hand-off views of both levels and both builds, read
+back; `make handoff-frozen` and `make handoff-eco` write one build each,
+`make handoff-fault` damages copies of them), `make part-eco
+part-eco-views top-eco` (the kit-update ECO of each level, with `-check`,
+`-timing` and `-fault` targets), `make kit-update
 kit-update-check kit-update-estimate` (the updated kit, its comparison with
 the installed one and its cost on the signed-off levels; `make
 kit-update-fault` plants two faults in copies), `make eco-checks` (the
 own checks on the ECO databases, their sign-off outputs and the derived
 Liberty, written to `build/eco_checks`; `make eco-checks-fault` puts a
-withdrawn flop back into a copy of the ECO partition), and `make signoff`, which runs every level to GDS, both sign-off runs and the
-own checks (`scripts/signoff_all.sh`), and takes hours.
+withdrawn flop back into a copy of the ECO partition), and `make signoff`, which runs every level to GDS, both ECOs, all four
+sign-off runs, the own checks of both builds and the hand-off
+(`scripts/signoff_all.sh`), and takes hours.

@@ -163,14 +163,21 @@ All seven checks passed.
                    partition boundary, no cell without Liberty
    clock-tree      launch later 137.1 ps, capture later 147.4 ps at SS,         226 s
                    113.8 and 114.9 ps at FF, 158 ps allowed
-   ir-total        IR_FIGURES                                                   1 s
+   ir-total        9.651 mV VDD (1.379 %), 10.700 mV VSS (1.529 %), from the    1 s
+                   passing sign-off (see below)
    level-targets   SLVT 3.34 % partition, 0.59 % top, 3.09 % whole, no SLVT     15 s
                    flop or latch
    idle-power      2.84 % partition, 4.86 % block, no clock gate open in idle   590 s
    scan-shift      4 partition and 20 top chains pass                           136 s
    ==============  ===========================================================  ======
 
-IR_NOTE
+The IR figures of the make run itself were 0.317 % and 0.283 %, because
+that top sign-off output had failed its levels check and so counted no
+current in the partitions (7.88 mW of power against 194.18 mW). With the
+partition's ECO sign-off run again on the current GDS and named in the
+top's configuration, the top's sign-off passed (``SIGNOFF PASS
+acl_top_eco``), and ``scripts/ir_total.py`` on its output gave the figures
+in the table.
 
 Flat hold across a partition boundary is +0.55 ps at FF, against +6.74 ps
 for the top timed alone by the partition's views and +9.23 ps in run

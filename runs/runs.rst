@@ -126,7 +126,7 @@ top_16b    acl_top  routed, not kept        +29.6   0       +3.4     0         0
 top_16     acl_top  signed off              +30.4   0       +10.1    0         0     3,357     8a36598 (19)
 clean_2    both     stopped in top route    -       -       -        0         -     -         e66ead9 (20)
 top_eco_1  acl_top  ECO, sign-off fail      +18.3   0       +10.2    -         0     -         854a652 (21)
-top_eco_2  acl_top  ECO, SIGNOFF_2          +18.3   0       +6.7     -         0     -         984c6c1 (22)
+top_eco_2  acl_top  ECO, signed off         +18.3   0       +6.7     -         0     -         984c6c1 (22)
 clean_3    both     signed off              +29.5   0       +10.5    0         0     3,357     305a116 (23)
 =========  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 

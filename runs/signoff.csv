@@ -62,7 +62,7 @@ acl_top_eco,exceptions,14
 acl_top_eco,hold_slack_ns,0.006744
 acl_top_eco,max_delays_ns,0.909
 acl_top_eco,period_ns,0.909
-acl_top_eco,power_mw,7.87886
+acl_top_eco,power_mw,194.183
 acl_top_eco,setup_slack_ns,0.018343
 acl_top_eco,synth_cells,12064
 acl_top_eco,timed_endpoints,27910

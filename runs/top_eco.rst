@@ -170,7 +170,23 @@ delayed gate. The ECO check of run top_eco_2::
    moved, not counted            2
    ECO-CHECK PASS
 
-SIGNOFF_RESULT
+Run top_eco_2's sign-off was run once more after the partition's ECO
+sign-off had been run again on the current GDS and named in the
+configuration (``report`` of the partition's [[macro]]), since the levels
+check found no passing run of the partition on that GDS. The whole run
+passed::
+
+   SIGNOFF PASS acl_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, record
+
+Its figures were recorded in ``runs/signoff.csv``: setup +18.34 ps at SS,
+hold +6.74 ps at FF, clock slew 33.7 ps at TT, port skew of the key input
+registers 38.3 ps at FF (45.45 ps allowed), power 194.18 mW, IR drop 1.07 %
+VDD and 1.25 % VSS at the top, and wire length 671,918 um. The frozen check
+counts 1 cell added, 6 resized, 2 moved (excepted) and 11 nets rerouted,
+and the goal ``changed_instances_pct`` is 0.033 %. Lock was not applicable
+because the locked limits were not beside the checkout used. The frozen
+check was also run with the except list of the committed configuration,
+which names the added buffer by pattern, and passed.
 
 3. Faults
 =========

@@ -54,13 +54,18 @@ and no stage of the frozen flow.
 | Level      | Run        | Changed instances        | Setup at SS | Hold at FF | Sign-off                       |
 |------------|------------|--------------------------|-------------|------------|--------------------------------|
 | `acl_part` | part_eco_1 | 213 flavor swaps, 0.814% | +7.20 ps    | +10.30 ps  | `SIGNOFF PASS acl_part_eco`, 29 checks |
-| `acl_top`  | top_eco_2  | 7 (6 sized, 1 added), 0.033% | +18.34 ps | +6.74 ps | TOP_ECO_SIGNOFF |
+| `acl_top`  | top_eco_2  | 7 (6 sized, 1 added), 0.033% | +18.34 ps | +6.74 ps | `SIGNOFF PASS acl_top_eco`, 30 checks |
 
 Neither level held a withdrawn instance. At the top, six long nets to the
 turn register broke the slew limit on the raised capacitance and their
 drivers were sized up, and one clock buffer holds the key input registers
 within sign-off's port skew of the mean clock arrival (`runs/top_eco.rst`,
-`runs/part_eco.rst`). ECO_CHECKS_STATUS `make handoff` writes and reads back
+`runs/part_eco.rst`). `make eco-checks` passed the seven own checks on the ECO build
+(run eco_checks_2, `runs/eco_checks.rst`): four-state, flat timing, the
+clock tree across the hierarchy (147.4 ps at SS, 114.9 ps at FF), IR drop
+per rail (1.379% VDD, 1.529% VSS), level targets, idle power and scan shift. Flat hold
+across a partition boundary is only +0.55 ps at FF, on the key input
+block's outputs into level 0, which the added clock buffer launches later. `make handoff` writes and reads back
 the views of both builds (`build/handoff`, `build/handoff_eco`).
 
 **Release 1.0 is not declared.** It needs one clean-checkout `make
@@ -105,7 +110,7 @@ ECO does not change.
 | Channels between partitions              | <= 12 um            | 7.56 and 10.80 um                           | unchanged                                        | top_7, 6b76f0d                 |
 | Idle standard-cell power vs full load    | <= 15 %             | 2.86 % partition, 4.85 % block (routed)     | 2.84 % partition, 4.86 % block (eco_checks_2)    | top_15, 7a24de4                |
 | Static IR drop, partition                | <= 1.0 % (of 2.5 %) | 0.31 % (2.18 mV)                            | 0.31 % (2.19 mV), sign-off (part_eco_1)          | part run 16, 30a7265           |
-| Static IR drop, top plus partition       | <= 2.5 % per rail   | 1.38 % VDD, 1.52 % VSS (sign-off voltages)   | TOTAL_IR                                         | top_16, 8a36598                |
+| Static IR drop, top plus partition       | <= 2.5 % per rail   | 1.38 % VDD, 1.52 % VSS (sign-off voltages)   | 1.379 % VDD, 1.529 % VSS (top_eco_2, part_eco_1) | top_16, 8a36598                |
 | Partition clock latency and skew (SS)    | -                   | 318 ps, skew 48 ps                          | not measured                                     | part run 16, 30a7265           |
 | Partition power, workload (TT)           | -                   | 23.2 mW, memories 17.6 mW                   | 23.3 mW, memories 17.6 mW (part_eco_1)           | part run 16, 30a7265           |
 | Partition cells (plan 26,200)            | estimate            | 19,090 synthesized, 20,966 placed, 26,158 signed off | 26,158 (no cell added)                           | top_15, 4f569ff      |

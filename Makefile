@@ -55,4 +55,8 @@ ci:
 signoff:
 	scripts/signoff_all.sh
 
-HELP_TARGETS += model four-state floorplan-check floorplan-check-fault ci signoff
+# The same, with each sign-off configuration held to its release bars
+release:
+	SIGNOFF_RELEASE=1 scripts/signoff_all.sh
+
+HELP_TARGETS += model four-state floorplan-check floorplan-check-fault ci signoff release

@@ -26,17 +26,39 @@ foreach line $lines {
   }
 }
 
-# New cells and cells of another footprint move; a flavor swap keeps the
-# footprint and pins, so the cell and its wires stay
+# New cells are legalized. A flavor swap keeps the footprint and pins, so
+# the cell and its wires stay. A signed-off cell of another footprint
+# stays where it stands when it fits there (the repair sizes only such
+# cells); one that does not fit is legalized too, and is reported below as
+# a signed-off cell that moved.
 set placing [dict create]
+set resized [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[$master isBlock] || [physical_only $master]} {
     continue
   }
-  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [footprint [$master getName]]} {
+  if {![dict exists $start_cells $name]} {
     dict set placing $name $inst
+  } elseif {[dict get $start_cells $name] ne [footprint [$master getName]]} {
+    dict set resized $name $inst
+  }
+}
+set boxes [hold_boxes $placing]
+dict for {name inst} $resized {
+  if {![fits_in_place $inst $boxes]} {
+    dict set placing $name $inst
+    dict unset resized $name
+  }
+}
+puts "Resized in place: [dict size $resized]"
+# Cells whose nets are rerouted and around which fill gives way
+set changed [dict merge $placing $resized]
+set start_places [dict create]
+dict for {name inst} $placing {
+  if {[dict exists $start_cells $name]} {
+    dict set start_places $name [$inst getLocation]
   }
 }
 
@@ -54,7 +76,7 @@ if {[file exists $access_file]} {
 }
 
 proc touched_nets {} {
-  global block start_nets placing access_nets
+  global block start_nets changed access_nets
   set nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -64,7 +86,7 @@ proc touched_nets {} {
     set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]
                        || $name in $access_nets}]
     foreach iterm [$net getITerms] {
-      if {[dict exists $placing [[$iterm getInst] getName]]} {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
         set touched 1
       }
     }
@@ -77,7 +99,7 @@ proc touched_nets {} {
 
 set touched [touched_nets]
 puts "Cells to place: [dict size $placing]; nets touched: [llength $touched]"
-if {[dict size $placing] == 0 && [llength $touched] == 0} {
+if {[dict size $changed] == 0 && [llength $touched] == 0} {
   puts "No cell to place and no net touched: the signed-off routing stands"
   write_db $eco_dir/3_route.odb
   exit
@@ -108,7 +130,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed 0
-dict for {name inst} $placing {
+dict for {name inst} $changed {
   set box [$inst getBBox]
   foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
     if {![dict exists $fill_by_row $row_y]} {
@@ -146,6 +168,18 @@ foreach inst $locked {
 }
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 211 "check_placement failed after legalization: $message"
+}
+
+# Sign-off holds every signed-off cell in its place
+set moved {}
+dict for {name location} $start_places {
+  if {[[dict get $placing $name] getLocation] ne $location} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  write_db $eco_dir/3_route_moved.odb
+  utl::error FLW 214 "signed-off cells moved by legalization: [join $moved {, }]"
 }
 
 # ----------------------------------------------------------------------------

@@ -35,6 +35,61 @@ proc physical_only {master} {
                 || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
 }
 
+# Fill and decap give way to the cells that the ECO places; every other
+# cell, taps and blocks included, holds its place
+proc gives_way {master} {
+  return [regexp {^(FILLER|DECAP)} [$master getName]]
+}
+
+# A cell's box overlaps no placed cell that holds its place, and lies in
+# the rows: it can take a larger master where it stands. The boxes of the
+# cells that hold their places are gathered once per pass by hold_boxes,
+# less those named in skip (cells still to be legalized).
+proc hold_boxes {{skip {}}} {
+  set boxes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [gives_way [$inst getMaster]]
+        || [dict exists $skip [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend boxes [$box yMin] [list [$inst getName] [$box xMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc fits_in_place {inst boxes} {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set inside 0
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  dict for {y entries} $boxes {
+    foreach entry $entries {
+      lassign $entry other x0 x1 y1
+      if {$other ne $name && $x0 < [$box xMax] && $x1 > [$box xMin] && $y < [$box yMax] && $y1 > [$box yMin]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# A master swap that keeps the cell's lower-left corner where it was, as
+# DEF places it, whatever the orientation
+proc swap_in_place {inst master} {
+  set location [$inst getLocation]
+  $inst swapMaster $master
+  $inst setLocation {*}$location
+}
+
 # Pins of a net as INSTANCE/PIN and port names, sorted
 proc net_pins {net} {
   set pins {}

@@ -108,7 +108,9 @@ proc drive_ladder {master} {
 
 proc size_for_slew {margin} {
   set sized 0
+  set buffered 0
   set unmet {}
+  set boxes [hold_boxes]
   foreach entry [slew_limit_pins] {
     lassign $entry name limit
     # The report prints names plainly; brackets would read as a bus index
@@ -129,23 +131,44 @@ proc size_for_slew {margin} {
     set ladder [drive_ladder $start]
     set met 0
     foreach candidate [lrange $ladder [expr {[lsearch $ladder $start] + 1}] end] {
-      $inst swapMaster $candidate
+      swap_in_place $inst $candidate
       set worst [tcl::mathfunc::max {*}[lmap load $loads { pin_slew $load }]]
       if {$worst <= $limit - $margin} {
         set met 1
         break
       }
     }
-    if {$met} {
-      incr sized
-      puts [format "slew sizing %s: %s to %s, worst load %.1f ps" [$inst getName] [$start getName] \
-        [[$inst getMaster] getName] $worst]
-    } else {
-      $inst swapMaster $start
+    if {!$met} {
+      swap_in_place $inst $start
       lappend unmet $name
+      continue
     }
+    if {[fits_in_place $inst $boxes]} {
+      incr sized
+      puts [format "slew sizing %s: %s to %s in place, worst load %.1f ps" [$inst getName] [$start getName] \
+        [$candidate getName] $worst]
+      continue
+    }
+    # The larger master does not fit where the signed-off cell stands, and
+    # sign-off holds every signed-off cell in its place. The cell keeps its
+    # master, and a new buffer of the chosen master beside it takes over
+    # the net's loads: the long wire then sees the drive just judged.
+    swap_in_place $inst $start
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDefUnits]
+    insert_buffer -buffer_cell [$candidate getName] -net $net -load_pins $loads \
+      -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_slew_drive -net_name eco_slew_net
+    set drive [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+    set added [$drive getInst]
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $added
+    }
+    incr buffered
+    puts [format "slew buffer %s (%s) after %s, which keeps %s; worst load %.1f ps with that drive" \
+      [$added getName] [$candidate getName] [$inst getName] [$start getName] $worst]
   }
-  puts "Slew sizing: $sized drivers sized, [llength $unmet] pins left"
+  puts "Slew sizing: $sized drivers sized in place, $buffered drive buffers added, [llength $unmet] pins left"
   return $unmet
 }
 
@@ -157,6 +180,13 @@ proc size_for_slew {margin} {
 # setup arcs were about 27 ps kinder than flat timing across both levels
 # (run top_14). Sizing follows only where swaps fall short, and buffering
 # only where sizing does.
+# Hold is repaired to the frozen flow's own margin (15 ps, the level's
+# settings), which the guard margin of the setup swaps does not need. The
+# partition views' hold arcs are kinder than flat timing across both
+# levels: in run top_eco_2 a key input block output into level 0 had
+# 12.95 ps of hold slack with the views at FF and 0.55 ps flat, which the
+# flat check judges.
+set hold_repair_margin $hold_margin
 set setup_margin 5.0
 set hold_margin  3.0
 set boundary_margin [expr {$setup_margin + 30.0}]
@@ -241,13 +271,13 @@ if {[sta::max_slew_violation_count] > 0} {
 # ----------------------------------------------------------------------------
 # Slower flavors on failing hold paths, then delay cells in the primary
 # flavor, which the kit's ban on small sizes otherwise bars
-if {[worst_hold] < $hold_margin} {
-  swap_flavors min {SL L L R} $hold_margin $setup_margin
+if {[worst_hold] < $hold_repair_margin} {
+  swap_flavors min {SL L L R} $hold_repair_margin $setup_margin
 }
-if {[worst_hold] < 0} {
+if {[worst_hold] < $hold_repair_margin} {
   set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_primary]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  repair_timing -hold -hold_margin $hold_repair_margin -setup_margin 0
   set_dont_use $delay_cells
 }
 

@@ -7,6 +7,13 @@ cd "$(dirname "$0")/.."
 
 threads=${NUM_THREADS:-8}
 eco_threads=${ECO_THREADS:-4}
+# SIGNOFF_RELEASE=1 (make release) runs every sign-off configuration with
+# its release bars, where nothing may stay open
+release=${SIGNOFF_RELEASE:-0}
+flags=()
+if [ "$release" = 1 ]; then
+  flags=(--release)
+fi
 out=build/signoff_all
 mkdir -p "$out"
 passed=0
@@ -73,9 +80,9 @@ done
 # leave, and end before the top's sign-off, whose levels check reads them
 step part_layout    make part-final part-views NUM_THREADS="$threads"
 part_jobs=${PART_SIGNOFF_JOBS:-6}
-chain "part_signoff|signoff run signoff/acl_part.toml -j $part_jobs --out build/signoff/acl_part
+chain "part_signoff|signoff run signoff/acl_part.toml ${flags[*]} -j $part_jobs --out build/signoff/acl_part
 part_eco|make part-eco part-eco-views part-eco-timing NUM_THREADS=$eco_threads
-part_eco_signoff|signoff run signoff/acl_part_eco.toml -j $part_jobs --out build/signoff/acl_part_eco"
+part_eco_signoff|signoff run signoff/acl_part_eco.toml ${flags[*]} -j $part_jobs --out build/signoff/acl_part_eco"
 chain "four_state|scripts/four_state.sh
 gate_probe|make gate-probe
 kit_update|make kit-update-check"
@@ -83,16 +90,15 @@ step top_layout     make top-gds NUM_THREADS="$threads"
 gather part_signoff part_eco part_eco_signoff four_state gate_probe kit_update
 
 # ----------------------------------------------------------------------------
-# Top sign-off beside the top's ECO
+# Top sign-off and the frozen build's own checks beside the top's ECO and
+# its sign-off
 # ----------------------------------------------------------------------------
-chain "top_eco|make top-eco top-eco-timing NUM_THREADS=$eco_threads"
-step top_signoff    signoff run signoff/acl_top.toml -j "$threads" --out build/signoff/acl_top
-gather top_eco
-
-# ----------------------------------------------------------------------------
-# The ECO's top sign-off beside the frozen build's own checks
-# ----------------------------------------------------------------------------
-chain "top_eco_signoff|signoff run signoff/acl_top_eco.toml -j $threads --out build/signoff/acl_top_eco"
+# The ECO's sign-off needs the top's ECO and the partition's ECO sign-off,
+# never the frozen top's sign-off, so the two sign-offs overlap
+eco_jobs=${TOP_ECO_SIGNOFF_JOBS:-6}
+chain "top_eco|make top-eco top-eco-timing NUM_THREADS=$eco_threads
+top_eco_signoff|signoff run signoff/acl_top_eco.toml ${flags[*]} -j $eco_jobs --out build/signoff/acl_top_eco"
+step top_signoff    signoff run signoff/acl_top.toml "${flags[@]}" -j "$threads" --out build/signoff/acl_top
 step part_targets   scripts/check_floorplan.sh build/part/6_final.odb
 step scan_shift     make scan-shift
 step idle_power     make idle-power
@@ -105,13 +111,14 @@ step epoch_loop     make epoch-loop
 step port_budgets   make port-budgets
 step sizes          make sizes
 step kit_estimate   make kit-update-estimate
-gather top_eco_signoff
+step handoff        make handoff-frozen NUM_THREADS="$threads"
+gather top_eco top_eco_signoff
 
 # ----------------------------------------------------------------------------
-# Own checks of the ECO build, and the hand-off views of both builds
+# Own checks of the ECO build, and its hand-off views
 # ----------------------------------------------------------------------------
 step eco_checks     make eco-checks
-step handoff        make handoff NUM_THREADS="$threads"
+step handoff_eco    make handoff-eco NUM_THREADS="$threads"
 
 echo
 grep -h "^SIGNOFF" build/signoff/acl_part/*.log build/signoff/acl_top/*.log \

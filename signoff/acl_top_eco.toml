@@ -105,19 +105,21 @@ reason = "read data held in the core until the request falls, captured on reg_cl
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# Flavor swaps keep every cell in place with its wires. New and resized
-# cells are legalized with every signed-off cell locked, and the partitions
-# and pins never move. Two slew drivers that the repair sized up are wider
-# than before, and legalization moved them along their rows into the room
-# that the fill left. The clock tree gains one buffer ahead of the key
-# input registers' subtree, which changes its root's driver. The sized
-# buffers are named as in run top_16's database, and a frozen top rebuilt
-# to other names needs them listed again.
+# Flavor swaps keep every cell in place with its wires. A slew driver is
+# sized up only where the larger cell fits where it stands; where it does
+# not, it keeps its master and a new drive buffer beside it takes its
+# loads. New cells are legalized with every signed-off cell locked, and the
+# partitions and pins never move, so no signed-off cell is excepted from
+# placement. The clock tree gains one buffer ahead of the key input
+# registers' subtree, which changes the driver of that subtree's root,
+# clock_tree_158. Clock tree synthesis names that root, and the stages
+# before it repeat exactly, so the name holds for every rebuild of the
+# frozen top.
 [frozen]
 start  = "build/top/6_final.odb"
 keep   = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree", "logic"]
-except = ["wire7728", "wire7738", "eco_key_clock_delay*", "clock_tree_158"]
-reason = "wire buffers resized for slew (BUFx4f to BUFx10, BUFx6f to BUFx24) moved 1.1 um and 1.0 um in their rows by legalization; the added clock buffer, which now drives the key input subtree's root clock_tree_158, holds the key input registers within the port skew limit of the clock's mean arrival on the raised capacitance"
+except = ["eco_key_clock_delay*", "clock_tree_158"]
+reason = "the added clock buffer, which now drives the key input subtree's root clock_tree_158, holds the key input registers within the port skew limit of the clock's mean arrival on the raised capacitance"
 
 # ----------------------------------------------------------------------------
 # ECO targets

@@ -74,14 +74,33 @@ PYTHON
 done
 
 # ----------------------------------------------------------------------------
+# A signed-off cell too wide for its place stops the ECO route
+# ----------------------------------------------------------------------------
+# The route's legalization would move it, and sign-off holds every
+# signed-off cell in place
+mkdir -p "$faults/wide_resize"
+cp "$eco/start.tsv" "$faults/wide_resize/"
+if FAULT_KIND=wide_resize FAULT_ODB=$eco/2_repair.odb FAULT_OUT=$faults/wide_resize/2_repair.odb \
+     openroad -no_init -no_splash -threads "$threads" -exit tests/faults/eco_plant.tcl \
+     > "$faults/wide_resize.plant.log" 2>&1; then
+  ECO_LEVEL=$level ECO_DIR=$faults/wide_resize NUM_THREADS=$threads \
+    openroad -no_init -no_splash -threads "$threads" -exit eco/route.tcl > "$faults/wide_resize.log" 2>&1
+  report wide_resize $? "$faults/wide_resize.log" "FLW-0214"
+else
+  echo "FAULT NOT PLANTED: wide_resize (see $faults/wide_resize.plant.log)"
+  status=1
+fi
+
+# ----------------------------------------------------------------------------
 # The frozen database itself on the updated kit
 # ----------------------------------------------------------------------------
 # The frozen partition misses setup at SS on the updated kit, and the
-# frozen top misses slew on six long nets to the turn register
+# frozen top misses slew on a few long nets to the turn register (six in
+# run top_16's database, three in run clean_3's)
 says="MISS  SS func: setup -"
 views=()
 if [ "$level" = top ]; then
-  says="MISS  SS func: 6 slew"
+  says="MISS  SS func: [1-9][0-9]* slew"
   views=(--views build/part_eco/views)
 fi
 NUM_THREADS=$threads python3 eco/timing.py --level "$level" "${views[@]}" --db "$start" --spef "$eco/0_start.spef" \

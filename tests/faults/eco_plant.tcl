@@ -1,5 +1,6 @@
 # ============================================================================
-# eco_plant.tcl : withdrawn cells, extra changes or a moved block in a copy
+# eco_plant.tcl : withdrawn cells, extra changes, a moved block or a cell
+#                 too wide for its place, in a copy
 # ============================================================================
 read_db $::env(FAULT_ODB)
 set block [ord::get_db_block]
@@ -61,6 +62,44 @@ switch $::env(FAULT_KIND) {
         break
       }
     }
+  }
+  wide_resize {
+    # A two-drive buffer made a 24-drive one where its row has no room to
+    # its right, as a repair that sized without looking would leave it
+    set wide [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] in {NONE UNPLACED} || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      dict lappend cells [$box yMin] [list [$inst getName] [$box xMin] [$box xMax]]
+    }
+    set planted ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set reach [expr {[$box xMin] + [$wide getWidth]}]
+      foreach entry [dict get $cells [$box yMin]] {
+        lassign $entry other x0 x1
+        if {$other ne [$inst getName] && $x0 >= [$box xMax] && $x0 < $reach} {
+          set planted $inst
+          break
+        }
+      }
+      if {$planted ne ""} {
+        break
+      }
+    }
+    if {$planted eq ""} {
+      utl::error FLT 3 "no two-drive buffer with a cell within reach to its right"
+    }
+    set location [$planted getLocation]
+    $planted swapMaster $wide
+    $planted setLocation {*}$location
+    puts "planted [$planted getName]: BUFx2_ASAP7_75t_R to BUFx24_ASAP7_75t_R in a full row"
   }
   default {
     utl::error FLT 2 "unknown FAULT_KIND $::env(FAULT_KIND)"

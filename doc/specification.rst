@@ -1099,29 +1099,47 @@ session and without the port driver, as the partition flow writes its own.
 The top's ECO starts from the signed-off top and the ECO partition's views,
 and runs the partition's withdrawn-cell, route and final stages with the
 top's layers and routing adjustments. Its repair stage differs from the
-partition's in three ways.
+partition's in five ways.
 
 * Setup swaps keep the top flow's margins, 5 ps on every path and 35 ps on
   paths into a partition, because the views' setup arcs were about 27 ps
   kinder than flat timing across both levels.
-* Slew is repaired ahead of hold, by sizing the driver of each pin over the
-  limit, on the extracted wires, to the smallest drive of the same function
-  and flavor that brings every load of its net 20 ps under the limit.
-  ``repair_design`` sees only estimated wires in this session, so it buffers
-  on a wire-load model and finds nothing over the limit once placement
-  estimates are made. It is kept as a fallback only.
+* Slew is repaired ahead of hold. For each pin over the limit, the driver
+  of its net is tried, on the extracted wires, at each larger drive of the
+  same function and flavor, and the smallest that brings every load of the
+  net 20 ps under the limit is chosen. Where the larger cell fits where the
+  signed-off cell stands (its row has room to the right once fill and
+  decap give way), the driver is resized in place. Where it does not, the
+  driver keeps its master and a new buffer of the chosen drive, placed
+  beside it, takes over the net's loads, so that the long wire sees the
+  drive that was judged. ``repair_design`` sees only estimated wires in
+  this session, so it buffers on a wire-load model and finds nothing over
+  the limit once placement estimates are made. It is kept as a fallback
+  only.
 * The key input registers sit on the shortest branch of the clock tree,
   and sign-off holds every port register within 45.45 ps (5% of the
   period) of the clock's mean arrival. The raised capacitance slows the
   long branches more than theirs, so one ``BUFx2`` is placed ahead of the
   root of their clock gate's tree, which delays the whole group.
+* Hold is repaired to the frozen top flow's own margin, 15 ps at every
+  corner, by slower flavors first and delay cells only where those fall
+  short. The partition views' hold arcs are kinder than flat timing across
+  both levels: in run top_eco_2, repaired to 3 ps, a key input block
+  output into level 0 had 12.95 ps of hold slack with the views at FF and
+  0.55 ps flat.
 * A pin still over the slew or capacitance limit after repair stops the
   stage.
 
 The top's targets are those of the partition ECO, judged by ``make
 top-eco-check``, ``make top-eco`` and sign-off's ``acl_top_eco``
-configuration. Its [frozen] table lists each cell that legalization moved,
-with the reason. The ECO check also fails when a partition or memory is
-moved, swapped, added or removed, and ``make top-eco-fault`` plants the
-same faults as at the partition. The frozen top fails the timing judge on
+configuration. The route stage legalizes only new cells: a resized cell
+that fits where it stands is locked there like every other signed-off
+cell, and the stage stops (FLW-214) if legalization moves a signed-off
+cell. The [frozen] table therefore excepts only the added clock buffer
+and the root of the key input registers' clock subtree, whose driver it
+changes; clock tree synthesis names that root, and the stages up to it
+repeat exactly on a rebuild of the frozen top. The ECO check also fails
+when a partition or memory is moved, swapped, added or removed, and ``make
+top-eco-fault`` plants the same faults as at the partition, and a
+signed-off buffer made too wide for its row, which stops the route. The frozen top fails the timing judge on
 the updated kit by its slew misses.

@@ -19,7 +19,7 @@ $(TOP_ECO)/start.sum: $(KIT_UPDATE)/withdrawn.tsv FORCE
 
 $(TOP_ECO)/repair.sum: $(TOP_ECO)/1_withdrawn.odb $(TOP_ECO_VIEWS) FORCE
 	@$(call update_sum,$(TOP_ECO)/1_withdrawn.odb $(TOP_ECO_VIEWS) $(PART_ECO_KIT) $(TOP_ECO_COMMON) \
-	  $(TOP_SDC) eco/top_repair.tcl)
+	  $(TOP_SDC) flow/top/procs.tcl eco/top_repair.tcl)
 
 $(TOP_ECO)/route.sum: $(TOP_ECO)/2_repair.odb FORCE
 	@$(call update_sum,$(TOP_ECO)/2_repair.odb $(TOP_ECO_COMMON) eco/route.tcl)

@@ -6,6 +6,7 @@
 # and FF in functional mode; shift mode is judged after the route by
 # eco/timing.py, as sign-off times it.
 source eco/session.tcl
+source flow/top/procs.tcl
 
 # ----------------------------------------------------------------------------
 # Updated Liberty, partition views and parasitics
@@ -290,6 +291,17 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
   repair_design -slew_margin 10 -cap_margin 10
   read_parasitics
 }
+
+# ----------------------------------------------------------------------------
+# Regions of the new cells
+# ----------------------------------------------------------------------------
+# The legalizer keeps a cell without a group out of every region, and in
+# the ECO route every signed-off cell is locked: a hold buffer that the
+# repair put inside the west column's region could not be placed at all
+# (DPL-0036 in the first run on run clean_3's top). Each new cell joins the
+# region that it stands in or the nearest within 20 um, as in the top
+# flow's own repair stages; signed-off cells are left as they are.
+puts "New cells joined to their regions: [join_regions 20.0 $masters]"
 
 # ----------------------------------------------------------------------------
 # Reports and checkpoint

@@ -152,20 +152,164 @@ dict for {name inst} $changed {
 puts "Fill and decap cells taken out: $removed"
 
 # ----------------------------------------------------------------------------
-# Legal placement, signed-off cells locked
+# Legal places for the cells to place, every signed-off cell where it stands
 # ----------------------------------------------------------------------------
-set locked {}
+# The detailed placer, with every signed-off cell locked, could not place a
+# new cell that the repair had put inside a region on run clean_3's top:
+# outside the region's group it keeps the cell out of the region
+# (DPL-0036), and as a member it tries to move the group's locked cells
+# (DPL-0017). Each cell instead takes the nearest free stretch of row,
+# aligned to the sites, inside its group's region (outside every region
+# when it has no group), within 50 um and 37 rows of where the repair put
+# it. Fill and decap there give way; every other cell, tap, block halo and
+# placement blockage holds its place.
+proc free_stretches {allowed taken} {
+  set free {}
+  foreach span $allowed {
+    lassign $span low high
+    foreach cut [lsort -integer -index 0 $taken] {
+      lassign $cut x0 x1
+      if {$x1 <= $low || $x0 >= $high} {
+        continue
+      }
+      if {$x0 > $low} {
+        lappend free [list $low $x0]
+      }
+      set low [expr {max($low, $x1)}]
+    }
+    if {$high > $low} {
+      lappend free [list $low $high]
+    }
+  }
+  return $free
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_list {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_list [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_list [lsort -integer -index 0 $row_list]
+
+set low_cells [dict create]
+set tall_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $placing [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [gives_way [$inst getMaster]]
+      || [dict exists $placing [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    lassign $edges x0 y0 x1 y1
+    set edges [list [expr {$x0 - [$halo xMin]}] [expr {$y0 - [$halo yMin]}] \
+                    [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
+  }
+  if {[lindex $edges 3] - [lindex $edges 1] <= $row_height && [lindex $edges 1] == [$box yMin]} {
+    dict lappend low_cells [$box yMin] [list [lindex $edges 0] [lindex $edges 2]]
+  } else {
+    lappend tall_cells $edges
   }
 }
-puts "Legalizing [dict size $placing] cells with [llength $locked] locked"
-detailed_placement -max_displacement {50 10}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend tall_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [lindex [$region getGroups] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set reach_x [expr {50 * $dbu}]
+set reach_y [expr {37 * $row_height}]
+foreach name [lsort [dict keys $placing]] {
+  set inst [dict get $placing $name]
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] want_x want_y
+  set group [$inst getGroup]
+  set best {}
+  foreach row $row_list {
+    lassign $row row_y row_x0 row_x1 orient
+    if {abs($row_y - $want_y) > $reach_y} {
+      continue
+    }
+    set row_top [expr {$row_y + $row_height}]
+    # Where the cell may stand in this row: its group's region, or the row
+    # less every region
+    set allowed {}
+    set regions_here {}
+    foreach entry $region_boxes {
+      lassign $entry owner x0 y0 x1 y1
+      if {$group ne "NULL" && $owner eq $group && $y0 <= $row_y && $y1 >= $row_top} {
+        lappend allowed [list [expr {max($x0, $row_x0)}] [expr {min($x1, $row_x1)}]]
+      }
+      if {$y0 < $row_top && $y1 > $row_y} {
+        lappend regions_here [list $x0 $x1]
+      }
+    }
+    if {$group eq "NULL"} {
+      set allowed [free_stretches [list [list $row_x0 $row_x1]] $regions_here]
+    }
+    set taken {}
+    if {[dict exists $low_cells $row_y]} {
+      set taken [dict get $low_cells $row_y]
+    }
+    foreach edges $tall_cells {
+      lassign $edges x0 y0 x1 y1
+      if {$y0 < $row_top && $y1 > $row_y} {
+        lappend taken [list $x0 $x1]
+      }
+    }
+    foreach stretch [free_stretches $allowed $taken] {
+      lassign $stretch low high
+      # The sites of the row within the stretch, nearest to the wanted place
+      set first [expr {$row_x0 + (($low - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+      set last  [expr {$row_x0 + (($high - $width - $row_x0) / $site_width) * $site_width}]
+      if {$last < $first} {
+        continue
+      }
+      set x [expr {$row_x0 + round(double($want_x - $row_x0) / $site_width) * $site_width}]
+      set x [expr {min(max($x, $first), $last)}]
+      if {abs($x - $want_x) > $reach_x} {
+        continue
+      }
+      set cost [expr {abs($x - $want_x) + abs($row_y - $want_y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $x $row_y $orient]
+      }
+    }
+  }
+  if {$best eq ""} {
+    write_db $eco_dir/3_route_unplaced.odb
+    utl::error FLW 215 "no free place within reach for $name ([[$inst getMaster] getName])"
+  }
+  lassign $best cost x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict lappend low_cells $y [list $x [expr {$x + $width}]]
+  # Fill and decap under the cell give way
+  if {[dict exists $fill_by_row $y]} {
+    set kept {}
+    foreach fill [dict get $fill_by_row $y] {
+      set fill_box [$fill getBBox]
+      if {[$fill_box xMax] > $x && [$fill_box xMin] < $x + $width} {
+        odb::dbInst_destroy $fill
+        incr removed
+      } else {
+        lappend kept $fill
+      }
+    }
+    dict set fill_by_row $y $kept
+  }
+  puts [format "placed %s at (%.3f, %.3f) %s, %.3f um from the repair's place" $name \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient [expr {$cost / double($dbu)}]]
+}
+puts "Cells placed: [dict size $placing]; fill and decap taken out in all: $removed"
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 211 "check_placement failed after legalization: $message"
 }

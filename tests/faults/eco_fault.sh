@@ -76,20 +76,24 @@ done
 # ----------------------------------------------------------------------------
 # A signed-off cell too wide for its place stops the ECO route
 # ----------------------------------------------------------------------------
-# The route's legalization would move it, and sign-off holds every
-# signed-off cell in place
-mkdir -p "$faults/wide_resize"
-cp "$eco/start.tsv" "$faults/wide_resize/"
-if FAULT_KIND=wide_resize FAULT_ODB=$eco/2_repair.odb FAULT_OUT=$faults/wide_resize/2_repair.odb \
-     openroad -no_init -no_splash -threads "$threads" -exit tests/faults/eco_plant.tcl \
-     > "$faults/wide_resize.plant.log" 2>&1; then
-  ECO_LEVEL=$level ECO_DIR=$faults/wide_resize NUM_THREADS=$threads \
-    openroad -no_init -no_splash -threads "$threads" -exit eco/route.tcl > "$faults/wide_resize.log" 2>&1
-  report wide_resize $? "$faults/wide_resize.log" "FLW-0214"
-else
-  echo "FAULT NOT PLANTED: wide_resize (see $faults/wide_resize.plant.log)"
-  status=1
-fi
+# The route would have to move it, and sign-off holds every
+# signed-off cell in place; a new cell with no free place within reach
+# stops it too
+for entry in wide_resize:FLW-0214 buried_cell:FLW-0215; do
+  kind=${entry%%:*}
+  mkdir -p "$faults/$kind"
+  cp "$eco/start.tsv" "$faults/$kind/"
+  if FAULT_KIND=$kind FAULT_ODB=$eco/2_repair.odb FAULT_OUT=$faults/$kind/2_repair.odb \
+       openroad -no_init -no_splash -threads "$threads" -exit tests/faults/eco_plant.tcl \
+       > "$faults/$kind.plant.log" 2>&1; then
+    ECO_LEVEL=$level ECO_DIR=$faults/$kind NUM_THREADS=$threads \
+      openroad -no_init -no_splash -threads "$threads" -exit eco/route.tcl > "$faults/$kind.log" 2>&1
+    report "$kind" $? "$faults/$kind.log" "${entry#*:}"
+  else
+    echo "FAULT NOT PLANTED: $kind (see $faults/$kind.plant.log)"
+    status=1
+  fi
+done
 
 # ----------------------------------------------------------------------------
 # The frozen database itself on the updated kit

@@ -1,6 +1,6 @@
 # ============================================================================
-# eco_plant.tcl : withdrawn cells, extra changes, a moved block or a cell
-#                 too wide for its place, in a copy
+# eco_plant.tcl : withdrawn cells, extra changes, a moved block, a cell too
+#                 wide for its place or a new cell with no place, in a copy
 # ============================================================================
 read_db $::env(FAULT_ODB)
 set block [ord::get_db_block]
@@ -100,6 +100,20 @@ switch $::env(FAULT_KIND) {
     $planted swapMaster $wide
     $planted setLocation {*}$location
     puts "planted [$planted getName]: BUFx2_ASAP7_75t_R to BUFx24_ASAP7_75t_R in a full row"
+  }
+  buried_cell {
+    # A new buffer in the middle of the first block, farther from any free
+    # row than the ECO route's reach
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set buried [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_fault_buried]
+        $buried setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buried setPlacementStatus PLACED
+        puts "planted eco_fault_buried in the middle of [$inst getName]"
+        break
+      }
+    }
   }
   default {
     utl::error FLT 2 "unknown FAULT_KIND $::env(FAULT_KIND)"

@@ -1,0 +1,157 @@
+=====================================================
+Run top_eco_3: the top ECO on a rebuilt frozen top
+=====================================================
+
+``make signoff`` rebuilds the frozen top from a clean checkout, and the top
+does not repeat run top_16 exactly: in run clean_3 the mirroring step after
+the tree's repair mirrored one cell more, and the two tops differ from
+there on (``runs/clean_3_make_signoff.rst``). Runs top_eco_1 and top_eco_2
+were made on run top_16's top, and their [frozen] table named the two
+buffers that the repair had sized and legalization had moved. Run
+top_eco_3 ran the top ECO on run clean_3's top instead, to find what a
+rebuilt top needs from the scripts.
+
+Each attempt read a copy of run clean_3's ``build/top`` (``6_final.odb``
+from commit 305a116), the partition of run clean_3 (byte-equal to run
+top_15's), and the kit derived by run clean_3's ``make kit-update``. The
+stages ran by ``make top-eco top-eco-timing`` at five threads (four in the
+second attempt), and sign-off by ``signoff run signoff/acl_top_eco.toml -j
+6``, in a worktree of its own.
+
+1. The partition ECO again
+==========================
+
+``make`` first rebuilt the partition ECO, since the shared stage scripts
+had changed (``eco/session.tcl``, ``eco/route.tcl``). The database came out
+equal by SHA-1 to run part_eco_1's (``4_final.odb`` ``83f31003b87f``): the
+partition's repair only swaps flavors, so the new placement code has no
+cell to place there. Its sign-off on the new GDS passed
+(``SIGNOFF PASS acl_part_eco: 30 passed``), and a second sign-off with
+``--release`` passed the same 30 checks. That worktree had no lock folder
+beside it, so the lock check was not applicable in either run.
+
+2. The first attempt, on the scripts of commit b4ec687
+=====================================================
+
+The repair found the same clock subtree root as on run top_16's top, and
+three slew drivers instead of six, two of them under other names::
+
+   Key input clock: eco_key_clock_delay8450 ahead of clock_tree_158, below _17207_
+   slew sizing hold7974: BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R, worst load 263.1 ps
+   slew sizing wire7742: BUFx6f_ASAP7_75t_L to BUFx24_ASAP7_75t_L, worst load 298.5 ps
+   slew sizing wire7738: BUFx6f_ASAP7_75t_L to BUFx24_ASAP7_75t_L, worst load 297.4 ps
+
+The [frozen] table excepted ``wire7728`` and ``wire7738`` by name, so a
+moved ``wire7742`` would have failed sign-off's placement check. The
+attempt was stopped during its route. On the same question, the planted
+fault below shows that the legalizer of commit b4ec687 moved both widened
+buffers of run top_eco_2 along their rows.
+
+3. Changes to the scripts
+=========================
+
+Commits c937948, 0f98a64 and the next one change the top ECO so that no
+signed-off cell moves on any rebuild, and so that the [frozen] table needs
+no name of one build:
+
+* Slew repair sizes a driver only where the larger cell fits where it
+  stands (its row has room to the right once fill and decap give way).
+  Where it does not, the driver keeps its master, and a new buffer of the
+  drive just judged, placed beside it, takes over the net's loads.
+* The route stage locks a resized cell that fits where it stands, and
+  stops (FLW-214) if a signed-off cell has moved.
+* Hold is repaired to the frozen top flow's own margin of 15 ps. With
+  the views, run top_eco_2's thinnest flat hold path (a key input block
+  output into level 0, 0.55 ps flat at FF) had 12.95 ps.
+* New cells join the region they stand in, or the nearest within 20 um,
+  as in the top flow's repair stages.
+* The route stage places the new cells itself, on the nearest free
+  stretch of row inside the cell's region, instead of the detailed
+  placer.
+* The [frozen] table excepts only the added clock buffer
+  (``eco_key_clock_delay*``) and the subtree root ``clock_tree_158``,
+  whose driver it changes. Clock tree synthesis names that root, and runs
+  top_16 and clean_3 are byte-equal up to ``4_1_cts.odb``.
+
+4. Attempts on the new scripts
+==============================
+
+The first attempt on commit c937948 repaired hold with 49 flavor swaps
+and one hold buffer, which the resizer put inside the west column's
+region. The route's detailed placer, with every signed-off cell locked,
+kept the buffer out of the region, since it joined no group, and found no
+room within reach::
+
+   [INFO DPL-0035]  hold8453
+   [ERROR DPL-0036] Detailed placement failed.
+
+On commit 0f98a64 the buffer joined the west group, and the placer then
+tried to move a locked signed-off cell of that group::
+
+   New cells joined to their regions: 1
+   [ERROR DPL-0017] cannot place instance hold4501.
+
+On the next commit the route stage places the four new cells itself, and
+the stages ran through::
+
+   Slew sizing: 1 drivers sized in place, 2 drive buffers added, 0 pins left
+   Flavor swaps on min paths: 49 kept, 32 undone
+   placed eco_key_clock_delay8450 at (10.746, 179.550) MX, 0.758 um from the repair's place
+   placed eco_slew_drive8451 at (567.540, 285.930) MX, 3.024 um from the repair's place
+   placed eco_slew_drive8452 at (561.114, 285.660) R0, 1.998 um from the repair's place
+   placed hold8453 at (13.770, 202.770) MX, 0.054 um from the repair's place
+   Cells placed: 4; fill and decap taken out in all: 189
+
+``check_placement`` passed, and the ECO check counted the changes against
+run clean_3's top::
+
+   logic instances: 21336 in the start, 21340 after the ECO
+     added                         4
+     removed                       0
+     resized                       1
+     flavor swaps                 49, 49 L to R
+     changed                      54  0.253% (limit under 6%, at most 1280)
+     moved, not counted            0
+   withdrawn instances after the ECO: 0
+   ECO-CHECK PASS
+
+Timed on the updated kit with the ECO partition's views
+(``make top-eco-timing``)::
+
+     corner mode     setup      TNS     hold fail S fail H  slew   cap clk slew
+     SS     func     17.20     0.00    27.85      0      0     0     0    41.70
+     SS     shift   420.37     0.00    27.85      0      0     0     0    41.70
+     TT     func    194.32     0.00    23.03      0      0     0     0    33.13
+     TT     shift   559.18     0.00    23.03      0      0     0     0    33.13
+     FF     func    274.13     0.00    14.76      0      0     0     0    30.62
+     FF     shift   632.44     0.00    14.76      0      0     0     0    30.62
+   TIMING PASS
+
+SIGN-OFF-PLACEHOLDER
+
+5. Faults
+=========
+
+``tests/faults/eco_fault.sh`` gained two faults against the route stage,
+each planted in a copy of a repair database: a signed-off ``BUFx2`` made a
+``BUFx24`` in a row with no room, and a new buffer in the middle of
+partition ``u_level0``, far from any free row. On run top_eco_3's repair
+database both stopped the stage::
+
+   [ERROR FLW-0214] signed-off cells moved by legalization: hold1853
+   [ERROR FLW-0215] no free place within reach for eco_fault_buried (BUFx2_ASAP7_75t_R)
+
+On run top_eco_2's repair database (from the scripts of commit b4ec687),
+with the detailed placer of that commit, the first fault also named the
+two buffers that its own repair had widened and the placer had moved::
+
+   [ERROR FLW-0214] signed-off cells moved by legalization: hold1853, wire7728, wire7738
+
+These were run by hand on the fault script's commands; the whole fault
+script (``make top-eco-fault``) was not run again. Its frozen-timing fault
+now matches any count of slew misses, since a rebuilt top has its own.
+
+6. Not run or not checked
+=========================
+
+NOT-RUN-PLACEHOLDER

@@ -338,6 +338,45 @@ foreach net $touched {
 puts "Nets unrouted: [llength $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/3_route_congestion.rpt
 
+# The incremental global route left no guide for a new two-pin net whose
+# pins lie 2.5 um apart (hold8453/Y to a scan input, run top_eco_3), and
+# the detailed router then left that net without a wire, which only
+# sign-off's open check found. A touched net without guides gets one box
+# over its pins, widened by a micron, on the lowest three routing layers.
+set guided 0
+foreach net $touched {
+  if {[llength [$net getGuides]] > 0 || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {[llength [$net getBTerms]] > 0 || $x0 eq ""} {
+    utl::error FLW 216 "touched net [$net getName] has no global route guide and a port or no cell pin"
+  }
+  set rect [odb::new_Rect [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]]
+  set tech [[ord::get_db] getTech]
+  set bottom [[$tech findLayer $min_routing_layer] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= 1 && $level <= $bottom + 1} {
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+  }
+  incr guided
+  puts "guide added for [$net getName] over [format {(%.3f %.3f) (%.3f %.3f)} [expr {$x0 / double($dbu)}] \
+    [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]"
+}
+puts "Touched nets given a guide: $guided"
+
 set drc_report $report_dir/3_route_drc.rpt
 file delete -force $drc_report
 utl::teeStringBegin
@@ -358,6 +397,13 @@ if {$failed} {
 
 set markers [drc_markers $drc_report]
 puts "ECO detailed route: $markers markers"
+
+# Every touched net with two pins or more has a wire
+set unrouted [unrouted_nets $touched]
+if {[llength $unrouted] > 0} {
+  write_db $eco_dir/3_route_open.odb
+  utl::error FLW 217 "touched nets without a wire after the route: [join $unrouted {, }]"
+}
 
 # Written before any extraction, which would drop the router's patches
 write_db $eco_dir/3_route.odb

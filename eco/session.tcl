@@ -90,6 +90,17 @@ proc swap_in_place {inst master} {
   $inst setLocation {*}$location
 }
 
+# Nets of two pins or more, among those given, that carry no wire
+proc unrouted_nets {nets} {
+  set unrouted {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}
+
 # Pins of a net as INSTANCE/PIN and port names, sorted
 proc net_pins {net} {
   set pins {}

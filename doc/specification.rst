@@ -1042,14 +1042,15 @@ the raised extraction rules.
                     still misses. Hold by slower flavors and then delay cells,
                     slew and capacitance by ``repair_design``, each only where a
                     limit is broken.
-   route            New cells and cells of another footprint are legalized with
-                    every other cell locked, in gaps opened by taking fill and
-                    decap out 5 um around them. Only the nets whose pins changed
-                    or whose cells moved are unrouted and routed again
-                    (incremental global route, then detailed route). A pin that
-                    the router finds without access adds its net to the next of
-                    at most three attempts. With no such cell or net the
-                    signed-off routing stands.
+   route            New cells take the nearest free place in a row, and cells
+                    of another footprint stay where they stand when they fit
+                    there (section 16.5); every other cell holds its place.
+                    Fill and decap give way around them. Only the nets whose
+                    pins changed or whose cells moved are unrouted and routed
+                    again (incremental global route, then detailed route). A
+                    pin that the router finds without access adds its net to
+                    the next of at most three attempts. With no such cell or
+                    net the signed-off routing stands.
    final            Fill in the opened gaps, supplies, placement check, database,
                     DEF, netlist, raised extraction and GDS.
    ===============  ==============================================================
@@ -1132,14 +1133,21 @@ partition's in five ways.
 
 The top's targets are those of the partition ECO, judged by ``make
 top-eco-check``, ``make top-eco`` and sign-off's ``acl_top_eco``
-configuration. The route stage legalizes only new cells: a resized cell
-that fits where it stands is locked there like every other signed-off
-cell, and the stage stops (FLW-214) if legalization moves a signed-off
-cell. The [frozen] table therefore excepts only the added clock buffer
+configuration. The route stage places only new cells, and places them
+itself: each takes the nearest free stretch of row, aligned to the sites,
+inside its group's region (outside every region when it has no group),
+within 50 um and 37 rows of where the repair put it, and fill and decap
+there give way. A resized cell that fits where it stands stays there like
+every other signed-off cell, and the stage stops if a signed-off cell
+would move (FLW-214) or a new cell finds no place (FLW-215). A touched net
+that the incremental global route leaves without guides gets one box over
+its pins on the lowest three routing layers, and the stage stops on a
+touched net left without a wire (FLW-217). The [frozen] table therefore excepts only the added clock buffer
 and the root of the key input registers' clock subtree, whose driver it
 changes; clock tree synthesis names that root, and the stages up to it
 repeat exactly on a rebuild of the frozen top. The ECO check also fails
 when a partition or memory is moved, swapped, added or removed, and ``make
-top-eco-fault`` plants the same faults as at the partition, and a
-signed-off buffer made too wide for its row, which stops the route. The frozen top fails the timing judge on
+top-eco-fault`` plants the same faults as at the partition, a signed-off
+buffer made too wide for its row and a new buffer buried in a partition,
+each of which stops the route. The frozen top fails the timing judge on
 the updated kit by its slew misses.

@@ -31,9 +31,9 @@ view=$5/acl_part_$(case $corner in SS) echo slow ;; FF) echo fast ;; *) echo typ
 kit=$(cd "$root/scripts" && python3 -c "
 import sys
 from pathlib import Path
-from hier_sta import kit_libs, Failure
+from hier_sta import KIT, kit_libs, Failure
 try:
-    print(' '.join(str(lib) for lib in kit_libs('$corner', Path('$root/build/hier'))))
+    print(' '.join(str(lib) for lib in kit_libs('$corner', Path('$root/build/hier'), KIT)))
 except Failure as problem:
     sys.exit(str(problem))
 ") || fail "kit Liberty for $corner"

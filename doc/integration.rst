@@ -164,6 +164,8 @@ the frozen build, so the LEF abstracts of both builds are equal.
 The ECO changed the instances below against the frozen database of each
 level. A change is an added, removed or resized instance or a swap to
 another flavor, and the limit is under 6% of the level's logic instances.
+A clean checkout rebuilds the frozen top as run clean_3 built it, and the
+top's figures are of the ECO on that top.
 
 .. table:: Instances changed by the kit-update ECO
 
@@ -171,23 +173,28 @@ another flavor, and the limit is under 6% of the level's logic instances.
    Level       Logic instances  Changed                    Share               Run
    ==========  ===============  =========================  ==================  ===========
    acl_part    26,158           213 flavor swaps           0.814%              part_eco_1
-   acl_top     21,339           6 drivers sized for slew,  0.033%              top_eco_2
-                                1 clock buffer added
+   acl_top     21,336           49 flavor swaps for hold,  0.253%              top_eco_3
+                                1 driver sized in place,
+                                2 drive buffers, 1 hold
+                                buffer, 1 clock buffer
    ==========  ===============  =========================  ==================  ===========
 
 On the updated kit the partition's setup slack at SS is +7.20 ps and the
-top's +18.34 ps, and hold at FF is +10.30 ps and +6.74 ps. The added clock
-buffer delays the key input registers by about 7 ps at FF and 17 ps at
-SS. The port budgets were not measured again on the ECO build. In the
-trial session that chose the buffer, the worst hold into the key input
-registers at FF was +24.7 ps.
+top's +17.20 ps, and hold at FF is +10.30 ps and +14.76 ps (sign-off).
+Flat timing across both levels gives +3.70 ps of hold at FF at worst, on
+key input block outputs into level 0. The added clock buffer delays the
+key input registers, whose port skew at FF is 37.4 ps against 45.45 ps.
+The port budgets were not measured again on the ECO build.
 
 9. Open Items
 =============
 
 The frozen build is signed off on the build of run top_16 (``SIGNOFF PASS
 acl_part`` and ``SIGNOFF PASS acl_top``, every corner and both modes), and
-the ECO build on runs part_eco_1 and top_eco_2. The items below are open.
+again on the top that a clean checkout rebuilds (runs clean_3 and clean_5),
+and the ECO build on runs part_eco_1 and top_eco_3. Release 1.0 is not
+declared: it waits for one clean-checkout ``make release``. The items
+below are open.
 
 * The IR-drop check feeds the M9 grid from bump positions that the project
   assumed (``scripts/bumps.py``, one bump per rail on a 43.2 um grid);

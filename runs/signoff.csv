@@ -53,17 +53,17 @@ acl_top_eco,bench_idle_end_ns,5923.04
 acl_top_eco,bench_idle_start_ns,3196.04
 acl_top_eco,bench_lookup_latency_cycles,36
 acl_top_eco,bench_lookup_slots_pct,100
-acl_top_eco,cell_area_um2,3357.51
-acl_top_eco,changed_instances_pct,0.0328038
+acl_top_eco,cell_area_um2,3357.82
+acl_top_eco,changed_instances_pct,0.253093
 acl_top_eco,core_area_um2,165370
 acl_top_eco,die_area_um2,167238
 acl_top_eco,excepted_endpoints,420
 acl_top_eco,exceptions,14
-acl_top_eco,hold_slack_ns,0.006744
+acl_top_eco,hold_slack_ns,0.014755
 acl_top_eco,max_delays_ns,0.909
 acl_top_eco,period_ns,0.909
-acl_top_eco,power_mw,194.183
-acl_top_eco,setup_slack_ns,0.018343
+acl_top_eco,power_mw,194.179
+acl_top_eco,setup_slack_ns,0.017197
 acl_top_eco,synth_cells,12064
 acl_top_eco,timed_endpoints,27910
-acl_top_eco,wire_length_um,671918
+acl_top_eco,wire_length_um,671921

@@ -50,7 +50,7 @@ buffers of run top_eco_2 along their rows.
 3. Changes to the scripts
 =========================
 
-Commits c937948, 0f98a64 and the next one change the top ECO so that no
+Commits c937948, 0f98a64, c517887 and 183c8b3 change the top ECO so that no
 signed-off cell moves on any rebuild, and so that the [frozen] table needs
 no name of one build:
 
@@ -68,6 +68,9 @@ no name of one build:
 * The route stage places the new cells itself, on the nearest free
   stretch of row inside the cell's region, instead of the detailed
   placer.
+* A touched net that the incremental global route leaves without guides
+  gets one box over its pins on the lowest three routing layers, and the
+  stage stops (FLW-217) on a touched net left without a wire.
 * The [frozen] table excepts only the added clock buffer
   (``eco_key_clock_delay*``) and the subtree root ``clock_tree_158``,
   whose driver it changes. Clock tree synthesis names that root, and runs
@@ -91,7 +94,7 @@ tried to move a locked signed-off cell of that group::
    New cells joined to their regions: 1
    [ERROR DPL-0017] cannot place instance hold4501.
 
-On the next commit the route stage places the four new cells itself, and
+On commit c517887 the route stage places the four new cells itself, and
 the stages ran through::
 
    Slew sizing: 1 drivers sized in place, 2 drive buffers added, 0 pins left
@@ -127,9 +130,81 @@ Timed on the updated kit with the ECO partition's views
      FF     shift   632.44     0.00    14.76      0      0     0     0    30.62
    TIMING PASS
 
-SIGN-OFF-PLACEHOLDER
+5. Sign-off
+===========
 
-5. Faults
+The first sign-off of that database failed on one open net, in the
+routing and LVS checks, and on its parasitics::
+
+   fail opens: 1 of 26801 signal nets open: net8449 (u_key_input.input_key[21]$_DFF_P_/SI on V1 at 13.635 205.317 um does not reach hold8453/Y)
+
+The net from the new hold buffer to a scan input had no wire at all. The
+incremental global route had left it without guides, with its two pins
+2.5 um apart, and the detailed router routes only guided nets, so it
+reported no marker. The check added to the route stage reports that net
+on that route database (``unrouted: net8449``). On commit 183c8b3 the
+stage gave the net a guide over its pins, and the router routed it::
+
+   guide added for net8449 over (13.558 202.797) (14.022 205.407)
+   ECO detailed route: 0 markers
+
+The second sign-off, on that database, failed only the levels check and,
+through it, the record: the partition's ECO had been rebuilt after its
+sign-off, since the shared stage script had changed, so no run had judged
+its new GDS, and the top's power then left the partitions out.
+
+For the last attempt the ECO was rebuilt from its start in the
+environment that ``make signoff`` gives (``env -i`` with an empty home,
+``NUM_THREADS=4`` as ``scripts/signoff_all.sh`` runs it), after a new
+sign-off of the partition's ECO (``SIGNOFF PASS acl_part_eco: 30
+passed``). The ECO came out with the same changes and timing as in the
+earlier attempts, and sign-off passed with ``--record``::
+
+   SIGNOFF PASS acl_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, record
+
+.. table:: Sign-off of run top_eco_3
+
+   ==============================  =====================================
+   Figure                          Value
+   ==============================  =====================================
+   setup slack at SS               +17.20 ps
+   hold slack at FF                +14.76 ps (a key input block output
+                                   into a scan input of the key input
+                                   registers)
+   port skew at FF, ``clk``        37.4 ps (limit 45.45 ps)
+   power                           194.18 mW
+   IR drop of the top              1.066% VDD, 1.248% VSS
+   changed instances               0.253% (54 of 21,336)
+   wire length                     671,921 um
+   ==============================  =====================================
+
+``runs/signoff.csv`` now holds these figures for ``acl_top_eco``. They
+replace run top_eco_2's, which were of run top_16's top and the scripts of
+commit 984c6c1. The record check was not applicable in that run, since it
+wrote the record.
+
+``make eco-checks`` then ran the seven own checks on this ECO build and
+its sign-off outputs, in the same environment (run eco_checks_3)::
+
+   four-state      FOUR-STATE PASS: 402 samples, no unknown control output (12 s)
+   flat-timing     FLAT-TIMING PASS (268 s)
+   clock-tree      CLOCK-TREE PASS (206 s)
+   ir-total        IR-TOTAL PASS (2 s)
+   level-targets   LEVEL-TARGETS PASS (10 s)
+   idle-power      IDLE POWER PASS: partition 2.84%, block 4.86% (top alone 16.58%), gates open in idle 0 partition, 0 top (438 s)
+   scan-shift      SCAN SHIFT PASS (141 s)
+   7 checks, failed: none
+
+Flat timing across both levels gives +7.20 ps of setup at SS and +3.70 ps
+of hold at FF. The thinnest hold path is again a key input block output
+into level 0 (``u_key_input.out_key[151]`` to ``u_level0/a_key[151]_reg``),
+now 3.70 ps flat against run top_eco_2's 0.55 ps on the other top. The
+clock tree across the hierarchy is at most 141.3 ps apart at SS and 114.3
+ps at FF against 158 ps, IR drop per rail (top plus partition) is 1.379%
+VDD and 1.529% VSS, and the SLVT share is 3.34% of the partition, 0.59% of
+the top and 3.09% of the block, with no SLVT flop or latch.
+
+6. Faults
 =========
 
 ``tests/faults/eco_fault.sh`` gained two faults against the route stage,
@@ -151,7 +226,14 @@ These were run by hand on the fault script's commands; the whole fault
 script (``make top-eco-fault``) was not run again. Its frozen-timing fault
 now matches any count of slew misses, since a rebuilt top has its own.
 
-6. Not run or not checked
+7. Not run or not checked
 =========================
 
-NOT-RUN-PLACEHOLDER
+The worktree of this run had no lock folder beside it, so sign-off's
+lock check was not applicable. The ECO's stages ran on a copy of run
+clean_3's build, not from a clean clone; a clean-clone ``make release``
+of these scripts has not run. The whole fault script (``make
+top-eco-fault``) and the hand-off of this ECO build were not run. The
+scripts of run top_eco_3 were not run again on run top_16's top. The
+route stage's retry after DRT-1231 was not needed. ``repair_design``
+after the sizing did not run.

@@ -91,13 +91,20 @@ $(TOP_ECO)/timing_before.txt: $(TOP_ECO)/start.tsv $(TOP_ECO_VIEWS) eco/timing.p
 	python3 eco/timing.py --level top --views $(PART_ECO_VIEWS) --db $(TOP_ECO_START) \
 	  --spef $(TOP_ECO)/0_start.spef --kit-update $(KIT_UPDATE) --out $(TOP_ECO)/timing_before | tee $@
 
+# Picture of the top ECO: the cells it added or gave another master, in red
+$(TOP_ECO)/top_eco.png: $(TOP_ECO)/4_final.odb $(TOP_ECO)/start.tsv flow/top/picture.tcl flow/top/picture.py
+	PICTURE_START=$(TOP_ECO)/start.tsv PICTURE_DB=$< PICTURE_DUMP=$(TOP_ECO)/top_eco.txt \
+	  $(OPENROAD) flow/top/picture.tcl > $(TOP_ECO_LOGS)/picture.log 2>&1
+	python3 flow/top/picture.py $(TOP_ECO)/top_eco.txt $@
+
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
-.PHONY: top-eco top-eco-check top-eco-timing top-eco-fault top-eco-clean
+.PHONY: top-eco top-eco-check top-eco-timing top-eco-fault top-eco-picture top-eco-clean
 top-eco: $(TOP_ECO)/4_final.gds $(TOP_ECO)/eco_check.txt $(TOP_ECO)/timing_after.txt
 top-eco-check: $(TOP_ECO)/eco_check.txt
 top-eco-timing: $(TOP_ECO)/timing_before.txt $(TOP_ECO)/timing_after.txt
+top-eco-picture: $(TOP_ECO)/top_eco.png
 
 top-eco-fault: $(TOP_ECO)/4_final.odb $(TOP_ECO)/start.tsv
 	tests/faults/eco_fault.sh top $(TOP_ECO) $(KIT_UPDATE) $(TOP_ECO_START)
@@ -105,4 +112,4 @@ top-eco-fault: $(TOP_ECO)/4_final.odb $(TOP_ECO)/start.tsv
 top-eco-clean:
 	rm -rf $(TOP_ECO)
 
-HELP_TARGETS += top-eco top-eco-check top-eco-timing top-eco-fault top-eco-clean
+HELP_TARGETS += top-eco top-eco-check top-eco-timing top-eco-fault top-eco-picture top-eco-clean

@@ -204,6 +204,12 @@ ps at FF against 158 ps, IR drop per rail (top plus partition) is 1.379%
 VDD and 1.529% VSS, and the SLVT share is 3.34% of the partition, 0.59% of
 the top and 3.09% of the block, with no SLVT flop or latch.
 
+The picture ``top_eco_3.png`` (``make top-eco-picture``) marks in red the
+54 cells that the ECO added or gave another master: the hold swaps and the
+clock buffer at the key input block in the west column, a few swaps along
+the spine, and the two drive buffers at the north-east corner, beside
+level 3.
+
 6. Faults
 =========
 

@@ -26,7 +26,10 @@ COLOURS = {
     "delay": (255, 127, 14),
     "split": (148, 103, 189),
     "gate": (44, 160, 44),
+    "eco": (214, 39, 40),
 }
+# Cells that an ECO changed are drawn this much larger (um) to be seen
+ECO_MARGIN = 2.0
 
 
 def read_dump(path):
@@ -76,7 +79,9 @@ def main(dump, output):
             fill(x0 + 1, y0 + 1, x1 - 1, y1 - 1, "block")
     # Plain cells first, so that marked cells stay visible
     for kind, _, x0, y0, x1, y1 in sorted(rows, key=lambda row: row[0] != "cell"):
-        if kind not in ("block", "region"):
+        if kind == "eco":
+            fill(x0 - ECO_MARGIN, y0 - ECO_MARGIN, x1 + ECO_MARGIN, y1 + ECO_MARGIN, kind)
+        elif kind not in ("block", "region"):
             fill(x0, y0, x1, y1, kind if kind in COLOURS else "cell")
     fill(0, 0, die_width, 0.5, "die")
     fill(0, die_height - 0.5, die_width, die_height, "die")

@@ -27,6 +27,24 @@ foreach region [$block getRegions] {
 set clock_roles {^part_clock_ feed ^clock_tree_ tree ^(clock_delay|clock_skew)_ delay ^eco_clkbuf split}
 set clock_picture [expr {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) ne ""}]
 
+# With PICTURE_START set to an ECO's start table, the cells that the ECO
+# added or gave another master are marked, and the other cells drawn alike
+set start_masters [dict create]
+set eco_picture [expr {[info exists ::env(PICTURE_START)] && $::env(PICTURE_START) ne ""}]
+if {$eco_picture} {
+  set start_handle [open $::env(PICTURE_START)]
+  foreach line [split [read $start_handle] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "inst"} {
+      dict set start_masters [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $start_handle
+  if {[dict size $start_masters] == 0} {
+    error "picture.tcl: no instance in $::env(PICTURE_START)"
+  }
+}
+
 foreach inst [$block getInsts] {
   set box  [$inst getBBox]
   set kind cell
@@ -35,6 +53,11 @@ foreach inst [$block getInsts] {
     set kind block
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     continue
+  } elseif {$eco_picture} {
+    set name [$inst getName]
+    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne $master} {
+      set kind eco
+    }
   } elseif {$clock_picture} {
     foreach {pattern role} $clock_roles {
       if {[regexp $pattern [$inst getName]]} {

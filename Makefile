@@ -17,11 +17,12 @@ include flow/common/kit.mk
 include flow/part/part.mk
 -include flow/top.mk
 -include flow/checks.mk
--include flow/handoff.mk
 -include eco/kit.mk
 -include eco/eco.mk
 -include eco/top_eco.mk
 -include eco/checks.mk
+# After the ECO fragments, whose folders its prerequisites name
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and checks outside the flow

@@ -130,23 +130,30 @@ foreach inst [$block getInsts] {
   }
 }
 set removed 0
+
+# Fill and decap of one row that overlap x0 to x1 are taken out
+proc take_out_fill {row_y x0 x1} {
+  global fill_by_row removed
+  if {![dict exists $fill_by_row $row_y]} {
+    return
+  }
+  set kept {}
+  foreach fill [dict get $fill_by_row $row_y] {
+    set fill_box [$fill getBBox]
+    if {[$fill_box xMax] > $x0 && [$fill_box xMin] < $x1} {
+      odb::dbInst_destroy $fill
+      incr removed
+    } else {
+      lappend kept $fill
+    }
+  }
+  dict set fill_by_row $row_y $kept
+}
+
 dict for {name inst} $changed {
   set box [$inst getBBox]
   foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $fill_by_row $row_y]} {
-      continue
-    }
-    set kept {}
-    foreach fill [dict get $fill_by_row $row_y] {
-      set fill_box [$fill getBBox]
-      if {[$fill_box xMax] > [$box xMin] - $reach && [$fill_box xMin] < [$box xMax] + $reach} {
-        odb::dbInst_destroy $fill
-        incr removed
-      } else {
-        lappend kept $fill
-      }
-    }
-    dict set fill_by_row $row_y $kept
+    take_out_fill $row_y [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]
   }
 }
 puts "Fill and decap cells taken out: $removed"
@@ -293,19 +300,7 @@ foreach name [lsort [dict keys $placing]] {
   $inst setPlacementStatus PLACED
   dict lappend low_cells $y [list $x [expr {$x + $width}]]
   # Fill and decap under the cell give way
-  if {[dict exists $fill_by_row $y]} {
-    set kept {}
-    foreach fill [dict get $fill_by_row $y] {
-      set fill_box [$fill getBBox]
-      if {[$fill_box xMax] > $x && [$fill_box xMin] < $x + $width} {
-        odb::dbInst_destroy $fill
-        incr removed
-      } else {
-        lappend kept $fill
-      }
-    }
-    dict set fill_by_row $y $kept
-  }
+  take_out_fill $y $x [expr {$x + $width}]
   puts [format "placed %s at (%.3f, %.3f) %s, %.3f um from the repair's place" $name \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient [expr {$cost / double($dbu)}]]
 }
@@ -343,31 +338,24 @@ global_route -end_incremental -congestion_report_file $report_dir/3_route_conges
 # the detailed router then left that net without a wire, which only
 # sign-off's open check found. A touched net without guides gets one box
 # over its pins, widened by a micron, on the lowest three routing layers.
+set tech [[ord::get_db] getTech]
+set top_guide_level [expr {[[$tech findLayer $min_routing_layer] getRoutingLevel] + 1}]
 set guided 0
 foreach net $touched {
   if {[llength [$net getGuides]] > 0 || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  set x0 {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    if {$x0 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    }
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
+  if {[llength [$net getBTerms]] > 0} {
+    utl::error FLW 216 "touched net [$net getName] has a port and no global route guide"
   }
-  if {[llength [$net getBTerms]] > 0 || $x0 eq ""} {
-    utl::error FLW 216 "touched net [$net getName] has no global route guide and a port or no cell pin"
-  }
+  set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
   set rect [odb::new_Rect [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]]
-  set tech [[ord::get_db] getTech]
-  set bottom [[$tech findLayer $min_routing_layer] getRoutingLevel]
   foreach layer [$tech getLayers] {
-    set level [$layer getRoutingLevel]
-    if {$level >= 1 && $level <= $bottom + 1} {
+    if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top_guide_level} {
       odb::dbGuide_create $net $layer $layer $rect 0
     }
   }

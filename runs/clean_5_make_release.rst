@@ -60,7 +60,7 @@ Step               Time        Result  Figures
 kit_estimate       574 s       pass
 handoff            89 s        pass    ``HANDOFF PASS: 24 files in build/handoff``
 eco_checks         49 s        FAIL    no top ECO database; four-state alone passed
-handoff_eco        0 s         FAIL    no top ECO database
+handoff_eco        0 s         FAIL    ``No rule to make target '/4_final.gds'``
 =================  ==========  ======  ======================================================
 
 The run ended at 01:14 UTC, 3 hours 52 minutes after its start, with::
@@ -87,6 +87,10 @@ run is expected to take about 4 hours 30 minutes.
   the ECO checks gave it a third. Commit 205a295 passes the installed kit's
   folder; on run clean_3's build both checks pass again with sign-off's
   slacks.
+* ``make handoff-eco`` could not start: the Makefile included the
+  hand-off fragment ahead of the ECO fragments, whose folders its
+  prerequisites name. The fragment is now included last, and run
+  top_eco_3's ECO build was handed off with it (``runs/top_eco_3.rst``).
 * The databases repeat those of run clean_3 byte for byte: the partition
   (``6_final.odb`` ``1fd12bf7be39``, also run top_15's), the partition's
   ECO (``4_final.odb`` ``83f31003b87f``) and the top (``5_route.odb``

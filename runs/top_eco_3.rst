@@ -210,6 +210,21 @@ clock buffer at the key input block in the west column, a few swaps along
 the spine, and the two drive buffers at the north-east corner, beside
 level 3.
 
+``make handoff-eco`` wrote this ECO build's views and read them back, in
+the same environment::
+
+   HANDOFF acl_part func: 1 clocks, every loaded driver annotated, setup 7.2 ps, hold 30.0 ps at SS
+   HANDOFF acl_top func: 2 clocks, every loaded driver annotated, setup 17.2 ps, hold 27.8 ps at SS
+   HANDOFF PASS: 24 files in build/handoff_eco, listed in build/handoff_eco/MANIFEST.sha1
+
+Its first try stopped before it began, as in run clean_5::
+
+   make: *** No rule to make target '/4_final.gds', needed by 'handoff-eco'.  Stop.
+
+The Makefile included the hand-off fragment ahead of the ECO fragments,
+so the ECO folders in its prerequisites were still empty when make read
+them. The hand-off fragment is now included last.
+
 6. Faults
 =========
 
@@ -239,7 +254,7 @@ The worktree of this run had no lock folder beside it, so sign-off's
 lock check was not applicable. The ECO's stages ran on a copy of run
 clean_3's build, not from a clean clone; a clean-clone ``make release``
 of these scripts has not run. The whole fault script (``make
-top-eco-fault``) and the hand-off of this ECO build were not run. The
+top-eco-fault``) was not run. The
 scripts of run top_eco_3 were not run again on run top_16's top. The
 route stage's retry after DRT-1231 was not needed. ``repair_design``
 after the sizing did not run.

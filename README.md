@@ -78,9 +78,8 @@ earlier scripts on run top_16's top. `make eco-checks` passed the seven own chec
 on this ECO build (run eco_checks_3): four-state, flat timing (setup
 +7.20 ps at SS, hold +3.70 ps at FF across a boundary), the clock tree
 across the hierarchy (141.3 ps at SS, 114.3 ps at FF), IR drop per rail
-(1.379% VDD, 1.529% VSS), level targets, idle power and scan shift. The
-ECO build's hand-off was last written and read back from run top_eco_2
-(`make handoff`, `build/handoff_eco`).
+(1.379% VDD, 1.529% VSS), level targets, idle power and scan shift. `make handoff-eco` wrote and read back this ECO build's views
+(`build/handoff_eco`, HANDOFF PASS, 24 files).
 
 **Release 1.0 is not declared.** It needs one clean-checkout `make
 release` (`make signoff` with `signoff run --release` on all four
@@ -88,7 +87,8 @@ configurations) of the current scripts, with every own script passing.
 Rehearsal run clean_5 (commit 0f98a64, `runs/clean_5_make_release.rst`)
 passed `--release` on `acl_part`, `acl_part_eco` and `acl_top`, and the
 own checks of the frozen build but two, and failed the top's ECO; both
-causes are fixed since (commits c517887, 183c8b3 and 205a295), and the
+causes are fixed since (commits c517887, 183c8b3 and 205a295), as is
+the Makefile's order that kept `make handoff-eco` from starting, and the
 fixes were run on run clean_3's top (run top_eco_3), not yet from a clean
 clone. `signoff/pending` is empty.
 

@@ -67,7 +67,11 @@ line, the mirroring step after legalization::
 
 Every figure before it (displacement and wire length of the legalization)
 is equal, so ``optimize_mirroring`` does not repeat at a fixed thread
-count under a different machine load. From there the top took another
+count under a different machine load. (Run mirror_1 later found the
+cause: the step's result follows the text of the scripts that the stage
+sources, and commit d0c8eb2, between run clean_2's commit and this run's,
+added a procedure to ``flow/common/steps.tcl``;
+``runs/mirror_1_script_text.rst``.) From there the top took another
 course. Its slew stage found no pin over the limit (run top_16 placed 3
 buffers), and the final top has 21,336 logic instances against 21,339.
 

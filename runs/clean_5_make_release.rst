@@ -101,7 +101,11 @@ run is expected to take about 4 hours 30 minutes.
   gave run top_16's ``4_cts.odb`` (``82277a06662b``). The stage repeats
   within each environment, and the clean environment of ``make signoff``
   (``env -i``) gives run clean_3's top every time so far. The cause
-  inside the tool was not found.
+  inside the tool was not found. Run mirror_1 later showed this reading
+  wrong: the environment does not decide the count, the text of the
+  sourced scripts does, and the three runs by hand were most likely made
+  with scripts older than commit d0c8eb2
+  (``runs/mirror_1_script_text.rst``).
 
 3. Not run or not checked
 =========================

@@ -130,6 +130,7 @@ top_eco_2  acl_top  ECO, signed off         +18.3   0       +6.7     -         0
 clean_3    both     signed off              +29.5   0       +10.5    0         0     3,357     305a116 (23)
 top_eco_3  acl_top  ECO, signed off         +17.2   0       +14.8    -         0     -         183c8b3 (24)
 clean_5    both     top ECO failed          +29.5   0       +10.5    0         0     3,357     0f98a64 (25)
+mirror_1   acl_top  clock tree, repaired    +7.4    0       +14.5    -         -     -         5def612 (26)
 =========  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -176,7 +177,11 @@ own placement of new cells, after three failed attempts; timing is
 sign-off's; (25) ``make release`` from a clean clone of commit 0f98a64, a
 rehearsal: every database equal to run clean_3's, the frozen levels and
 the partition's ECO signed off with ``--release``, the top's ECO stopped
-in its route (DPL-0017), timing is the frozen top's sign-off.
+in its route (DPL-0017), timing is the frozen top's sign-off; (26) the
+stage after the tree alone, six times from run clean_3's tree database,
+in four environments and with two script texts: the mirroring count
+follows the text of the sourced scripts and not the environment; timing
+is the stage's report with placement parasitics.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -187,7 +192,8 @@ top_13 and top_14), top_15_rebuild.rst (run top_15),
 clean_1_make_signoff.rst (run clean_1) and top_16_clock_tree.rst (runs
 top_16a, top_16b, top_16 and clean_2), top_eco.rst (runs top_eco_1 and
 top_eco_2), clean_3_make_signoff.rst (run clean_3), top_eco_3.rst (run
-top_eco_3) and clean_5_make_release.rst (run clean_5). The picture top_16_clock.png shows
+top_eco_3), clean_5_make_release.rst (run clean_5) and
+mirror_1_script_text.rst (run mirror_1). The picture top_16_clock.png shows
 run top_16's clock cells (``make top-clock-picture``). The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
 same timing figures up to global route).

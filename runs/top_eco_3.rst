@@ -243,9 +243,25 @@ two buffers that its own repair had widened and the placer had moved::
 
    [ERROR FLW-0214] signed-off cells moved by legalization: hold1853, wire7728, wire7738
 
-These were run by hand on the fault script's commands; the whole fault
-script (``make top-eco-fault``) was not run again. Its frozen-timing fault
-now matches any count of slew misses, since a rebuilt top has its own.
+These were first run by hand on the fault script's commands. Its
+frozen-timing fault now matches any count of slew misses, since a rebuilt
+top has its own.
+
+Later, the whole fault script of commit 5def612 ran on this run's ECO
+build, with the command of ``make top-eco-fault`` (``NUM_THREADS=3
+tests/faults/eco_fault.sh top build/top_eco build/kit_update
+build/top/6_final.odb``, called directly so that make would not judge the
+build's stage stamps), from 02:30 to 02:35 UTC on 25 December. It planted
+eight faults, caught all eight and exited 0::
+
+   FAULT CAUGHT: withdrawn: MISS  withdrawn cells: 1 instances, first ack_rdata\[11\]$_SDFFE_PN0P_ (SDFHx1_ASAP7_75t_SL)
+   FAULT CAUGHT: signoff_withdrawn: sign-off structure:run error: corner TT has no Liberty for SDFHx1_ASAP7_75t_SL
+   FAULT CAUGHT: changes: MISS  changed instances: 1556 of 21336, 7.293%, not under 6%
+   FAULT CAUGHT: signoff_changes: sign-off goals:changed_instances_pct fail: 7.2928 (at most 6)
+   FAULT CAUGHT: block_moved: MISS  blocks and memories: 1 changed, first u_level0
+   FAULT CAUGHT: wide_resize: [ERROR FLW-0214] signed-off cells moved by legalization: hold1853
+   FAULT CAUGHT: buried_cell: [ERROR FLW-0215] no free place within reach for eco_fault_buried (BUFx2_ASAP7_75t_R)
+   FAULT CAUGHT: frozen_timing: MISS  SS func: 3 slew and 0 capacitance violations
 
 7. Not run or not checked
 =========================
@@ -253,8 +269,8 @@ now matches any count of slew misses, since a rebuilt top has its own.
 The worktree of this run had no lock folder beside it, so sign-off's
 lock check was not applicable. The ECO's stages ran on a copy of run
 clean_3's build, not from a clean clone; a clean-clone ``make release``
-of these scripts has not run. The whole fault script (``make
-top-eco-fault``) was not run. The
+of these scripts has not run. The whole fault script ran later on this
+build (section 6), called directly rather than through make. The
 scripts of run top_eco_3 were not run again on run top_16's top. The
 route stage's retry after DRT-1231 was not needed. ``repair_design``
 after the sizing did not run.

@@ -165,7 +165,8 @@ The ECO changed the instances below against the frozen database of each
 level. A change is an added, removed or resized instance or a swap to
 another flavor, and the limit is under 6% of the level's logic instances.
 A clean checkout rebuilds the frozen top as run clean_3 built it, and the
-top's figures are of the ECO on that top.
+top's figures are of the ECO on that top. Release run clean_6 rebuilt
+both builds from a clean checkout and repeated these figures exactly.
 
 .. table:: Instances changed by the kit-update ECO
 
@@ -189,14 +190,16 @@ The port budgets were not measured again on the ECO build.
 9. Open Items
 =============
 
-The frozen build is signed off on the build of run top_16 (``SIGNOFF PASS
-acl_part`` and ``SIGNOFF PASS acl_top``, every corner and both modes), and
-again on the top that a clean checkout rebuilds (runs clean_3 and clean_5),
-and the ECO build on runs part_eco_1 and top_eco_3. Release 1.0 is not
-declared: it waits for one clean-checkout ``make release``. The items
-below are open.
+Release 1.0 is commit 5def612. Its release run clean_6 (``make release``
+from a clean checkout) signed off both levels of both builds with the
+release bars (``SIGNOFF PASS`` at ``acl_part``, ``acl_top``,
+``acl_part_eco`` and ``acl_top_eco``, every corner and both modes), passed
+every own check and wrote and read back the hand-off views of both builds.
+The items below are open.
 
 * The IR-drop check feeds the M9 grid from bump positions that the project
   assumed (``scripts/bumps.py``, one bump per rail on a 43.2 um grid);
   the chip's real bump plan is not stated.
 * The memory has a typical timing view only (section 2).
+* The port budgets were measured per group on the frozen build only;
+  on the ECO build sign-off's port check passed them (section 8).

@@ -131,6 +131,7 @@ clean_3    both     signed off              +29.5   0       +10.5    0         0
 top_eco_3  acl_top  ECO, signed off         +17.2   0       +14.8    -         0     -         183c8b3 (24)
 clean_5    both     top ECO failed          +29.5   0       +10.5    0         0     3,357     0f98a64 (25)
 mirror_1   acl_top  clock tree, repaired    +7.4    0       +14.5    -         -     -         5def612 (26)
+clean_6    both     released, signed off    +29.5   0       +10.5    0         0     3,357     5def612 (27)
 =========  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -181,7 +182,12 @@ in its route (DPL-0017), timing is the frozen top's sign-off; (26) the
 stage after the tree alone, six times from run clean_3's tree database,
 in four environments and with two script texts: the mirroring count
 follows the text of the sourced scripts and not the environment; timing
-is the stage's report with placement parasitics.
+is the stage's report with placement parasitics; (27) ``make release``
+from a clean clone of commit 5def612, the run of release 1.0: all 26
+steps passed, ``SIGNOFF PASS`` with ``--release`` at ``acl_part``,
+``acl_top``, ``acl_part_eco`` and ``acl_top_eco``, every database equal
+to runs clean_3 and clean_5 and the top's ECO to run top_eco_3; timing is
+the frozen top's sign-off.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -192,8 +198,9 @@ top_13 and top_14), top_15_rebuild.rst (run top_15),
 clean_1_make_signoff.rst (run clean_1) and top_16_clock_tree.rst (runs
 top_16a, top_16b, top_16 and clean_2), top_eco.rst (runs top_eco_1 and
 top_eco_2), clean_3_make_signoff.rst (run clean_3), top_eco_3.rst (run
-top_eco_3), clean_5_make_release.rst (run clean_5) and
-mirror_1_script_text.rst (run mirror_1). The picture top_16_clock.png shows
+top_eco_3), clean_5_make_release.rst (run clean_5),
+mirror_1_script_text.rst (run mirror_1) and clean_6_release.rst (run
+clean_6). The picture top_16_clock.png shows
 run top_16's clock cells (``make top-clock-picture``). The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
 same timing figures up to global route).

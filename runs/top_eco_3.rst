@@ -31,7 +31,7 @@ cell to place there. Its sign-off on the new GDS passed
 beside it, so the lock check was not applicable in either run.
 
 2. The first attempt, on the scripts of commit b4ec687
-=====================================================
+======================================================
 
 The repair found the same clock subtree root as on run top_16's top, and
 three slew drivers instead of six, two of them under other names::

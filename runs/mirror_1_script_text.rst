@@ -36,6 +36,11 @@ development shell, every variable                              2,203     ``5f386
 three-line procedure added at its end
 =============================================================  ========  ================
 
+The stage's own lines, from the logs of the first and the fifth row::
+
+   [INFO DPL-0020] Mirrored 2203 instances
+   [INFO DPL-0020] Mirrored 2202 instances
+
 ``5f386d994320`` is run clean_3's ``4_cts.odb``, and ``82277a06662b``
 run top_16's. The stage's reports before the mirroring were equal in
 every row.

@@ -98,7 +98,7 @@ with extracted parasitics and the memory's typical-only view derated by
 wire capacitance. "same RTL" marks a figure of the RTL and bench, which the
 ECO does not change.
 
-| Target                                   | Limit               | Frozen build (installed kit)                | ECO build (updated kit)                      | Measured by (run clean_6)          |
+| Target                                   | Limit               | Frozen build (installed kit)                | ECO build (updated kit)                      | Run clean_6 (5def612), measured by |
 |------------------------------------------|---------------------|---------------------------------------------|----------------------------------------------|------------------------------------|
 | Setup at SS, partition (909 ps)          | WNS >= 0            | +5.02 ps                                    | +7.20 ps                                     | sign-off                           |
 | Hold at FF, partition                    | >= 0                | +10.08 ps                                   | +10.30 ps                                    | sign-off                           |

@@ -17,9 +17,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set masters [cell_masters]
 
-# The tree is routed on M5 and above, whose resistance is a third of the
-# platform's clock estimate
-set_wire_rc -clock -layer M5
+set_clock_wire_estimate
 
 # ----------------------------------------------------------------------------
 # Partitions off the register tree
@@ -295,16 +293,34 @@ estimate_parasitics -placement
 set delay_cell  BUFx4_ASAP7_75t_$vt_primary
 set wire_cell   BUFx8_ASAP7_75t_$vt_primary
 set stage_delay 26.0
+set stage_delay_fast 14.5
 set tolerance   8.0
 set chain_count 0
 set block [ord::get_db_block]
 
-proc group_means {groups} {
+proc group_means {groups {corner SS}} {
   set means [dict create]
   dict for {gate entry} $groups {
-    dict set means $gate [mean_arrival clk [lindex $entry 1] SS]
+    dict set means $gate [mean_arrival clk [lindex $entry 1] $corner]
   }
   return $means
+}
+
+# Delay stages that bring a group nearest its target at SS and at FF at
+# once. A buffer chain speeds up more at FF than the wire-heavy hub tree,
+# so a group balanced at SS alone came out 20 to 25 ps early at FF.
+proc best_stages {error_slow error_fast fewest} {
+  global stage_delay stage_delay_fast
+  set best 0
+  set best_miss [expr {max(abs($error_slow), abs($error_fast))}]
+  for {set stages $fewest} {$stages <= 40} {incr stages} {
+    set miss [expr {max(abs($error_slow - $stages * $stage_delay), abs($error_fast - $stages * $stage_delay_fast))}]
+    if {$miss < $best_miss - 1.0} {
+      set best $stages
+      set best_miss $miss
+    }
+  }
+  return $best
 }
 
 proc gate_depth {groups gate} {
@@ -451,16 +467,19 @@ foreach corner $flow_corners {
 }
 set pin_names [lmap pin $part_pins { string cat [[$pin getInst] getName] /clk }]
 
-proc feed_error {} {
+proc feed_error {{corner SS}} {
   global pin_names insertion
-  set registers [dict get [register_arrival clk] SS]
-  set pins [lindex [dict get [pin_arrival clk $pin_names] SS] 1]
-  return [expr {$registers - [dict get $insertion SS] - $pins}]
+  set registers [dict get [register_arrival clk] $corner]
+  set pins [lindex [dict get [pin_arrival clk $pin_names] $corner] 1]
+  return [expr {$registers - [dict get $insertion $corner] - $pins}]
 }
 
-proc adjust_feed {error} {
-  global chains feed_root stage_delay
-  set stages [expr {int(round(-$error / $stage_delay))}]
+proc feed_stages {} {
+  return [best_stages [expr {-[feed_error SS]}] [expr {-[feed_error FF]}] -40]
+}
+
+proc adjust_feed {stages} {
+  global chains feed_root
   set split [[$feed_root findITerm A] getNet]
   if {[dict exists $chains partitions] && [llength [dict get $chains partitions]]} {
     set split [[[lindex [dict get $chains partitions] 0] findITerm A] getNet]
@@ -488,12 +507,13 @@ proc adjust_feed {error} {
   estimate_parasitics -placement
 }
 
-set error [feed_error]
-puts [format "Partition feed: registers less insertion less pins %+.1f ps" $error]
-adjust_feed $error
+puts [format "Partition feed: registers less insertion less pins %+.1f ps at SS, %+.1f ps at FF" \
+  [feed_error SS] [feed_error FF]]
+adjust_feed [feed_stages]
 set means [group_means $groups]
 set target [dict get $means $reference]
-puts [format "Partition feed: %+.1f ps after the register delay, target %.1f ps" [feed_error] $target]
+puts [format "Partition feed: %+.1f ps at SS and %+.1f ps at FF after the register delay, target %.1f ps" \
+  [feed_error SS] [feed_error FF] $target]
 
 # Late gates to an earlier tap of their parent's tree
 dict for {gate mean} $means {
@@ -532,13 +552,14 @@ estimate_parasitics -placement
 # Delay for early groups and less delay for late ones, outer gates first,
 # in rounds against the target measured again
 proc balance_groups {} {
-  global groups reference chains block stage_delay
+  global groups reference chains block
   set depths [lsort -unique -integer [lmap gate [dict keys $groups] { gate_depth $groups $gate }]]
   for {set round 0} {$round < 4} {incr round} {
     set changed 0
     foreach depth $depths {
       set means [group_means $groups]
       set target [dict get $means $reference]
+      set target_fast [mean_arrival clk [lindex [dict get $groups $reference] 1] FF]
       dict for {gate mean} $means {
         if {[gate_depth $groups $gate] != $depth || $gate eq $reference} {
           continue
@@ -552,9 +573,12 @@ proc balance_groups {} {
             set iterm [[$block findInst [file dirname $pin]] findITerm CLK]
             set net [$iterm getNet]
             set key ungated:[$net getName]
-            # A net that is itself a chain's output keeps its chain's key
+            # A net that is an ungated chain's output keeps that chain's
+            # key. The feed's register chain is never taken over, since it
+            # also carries the hub gate and would move the target.
             foreach {chain_key buffers} $chains {
-              if {[llength $buffers] && [[[lindex $buffers end] findITerm Y] getNet] eq $net} {
+              if {[string match ungated:* $chain_key] && [llength $buffers]
+                  && [[[lindex $buffers end] findITerm Y] getNet] eq $net} {
                 set key $chain_key
               }
             }
@@ -574,18 +598,34 @@ proc balance_groups {} {
             expr {[string match ICG* [[$inst getMaster] getName]] ?
                   [lindex [dict get $groups [$inst getName]] 1] : "[$inst getName]/CLK"}
           }]
-          set error [expr {$target - [mean_arrival clk [concat {*}$pins] SS]}]
-          set stages [expr {int(round($error / $stage_delay))}]
+          set arrivals [pin_arrival clk [concat {*}$pins]]
+          set error      [expr {$target - [lindex [dict get $arrivals SS] 1]}]
+          set error_fast [expr {$target_fast - [lindex [dict get $arrivals FF] 1]}]
+          set fewest [expr {[dict exists $chains $key] ? -[llength [dict get $chains $key]] : 0}]
+          set stages [best_stages $error $error_fast $fewest]
+          if {$stages == 0} {
+            continue
+          }
+          # Each change is timed before the next group is measured: a chain
+          # moves the loads off a shared tree net, whose old parasitics
+          # then read the other groups on it early
+          puts [format "  round %d %-28s %+6.1f ps at SS %+6.1f ps at FF, %+d stages" \
+            $round $key $error $error_fast $stages]
           if {$stages > 0} {
             lengthen $key $loads $stages {*}$location
-            incr changed
-          } elseif {$stages < 0 && [dict exists $chains $key]} {
+          } else {
             shorten $key [expr {-$stages}]
-            incr changed
+          }
+          incr changed
+          estimate_parasitics -placement
+          set before $target
+          set target [mean_arrival clk [lindex [dict get $groups $reference] 1] SS]
+          set target_fast [mean_arrival clk [lindex [dict get $groups $reference] 1] FF]
+          if {abs($target - $before) > 2.0} {
+            puts [format "  target moved %+.1f ps at SS with %s" [expr {$target - $before}] $key]
           }
         }
       }
-      estimate_parasitics -placement
     }
     if {$changed == 0} {
       break
@@ -611,12 +651,12 @@ dict for {gate mean} $means {
 # The register chain or a chain ahead of the feed takes up what is left
 estimate_parasitics -placement
 for {set round 0} {$round < 3} {incr round} {
-  set error [feed_error]
-  puts [format "Partition feed round %d: %+.1f ps" $round $error]
-  if {abs($error) <= $stage_delay / 2} {
+  puts [format "Partition feed round %d: %+.1f ps at SS, %+.1f ps at FF" $round [feed_error SS] [feed_error FF]]
+  set stages [feed_stages]
+  if {$stages == 0} {
     break
   }
-  adjust_feed $error
+  adjust_feed $stages
 }
 # The register chain moved every group but those tapped ahead of it
 balance_groups
@@ -670,11 +710,14 @@ foreach corner $flow_corners {
   puts $report [format "%s registers %6.1f  partition pins %6.1f (%6.1f to %6.1f)  insertion %6.1f  partition registers %6.1f  offset %+6.1f" \
     $corner $registers $mean $low $high $inside [expr {$mean + $inside}] [expr {$mean + $inside - $registers}]]
 }
-set target [dict get [group_means $groups] $reference]
-puts $report [format "\n# Clock gate groups of clk at SS against the hub group's %.1f ps" $target]
-dict for {gate mean} [group_means $groups] {
-  puts $report [format "%-22s %5d flops  %6.1f ps  %+6.1f" [expr {$gate eq "" ? "ungated" : $gate}] \
-    [llength [lindex [dict get $groups $gate] 1]] $mean [expr {$mean - $target}]]
+set slow [group_means $groups SS]
+set fast [group_means $groups FF]
+puts $report "\n# Clock gate groups of clk against the hub group, ps"
+puts $report [format "%-22s %5s  %7s %7s  %7s %7s" group flops SS offset FF offset]
+dict for {gate mean} $slow {
+  puts $report [format "%-22s %5d  %7.1f %+7.1f  %7.1f %+7.1f" [expr {$gate eq "" ? "ungated" : $gate}] \
+    [llength [lindex [dict get $groups $gate] 1]] $mean [expr {$mean - [dict get $slow $reference]}] \
+    [dict get $fast $gate] [expr {[dict get $fast $gate] - [dict get $fast $reference]}]]
 }
 puts $report "moved gates $moved, delay buffers $chain_total ($delay_cell)"
 

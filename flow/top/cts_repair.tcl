@@ -11,7 +11,7 @@ foreach corner $flow_corners {
 }
 read_db $build_dir/4_2_scan_order.odb
 apply_flow_settings
-set_wire_rc -clock -layer M5
+set_clock_wire_estimate
 
 # Port budgets now count from the tree's mean arrival at every corner
 read_timed_constraints $sdc_file {estimate_parasitics -placement}

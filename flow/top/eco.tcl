@@ -64,6 +64,11 @@ swap_flavors max {R L L SL} $boundary_margin $hold_margin \
 # and neither worst setup at SS nor worst hold at SS falls below both its
 # value before and the margin. A faster flavor also drives a sharper edge,
 # so clock slew does not grow.
+# The walk stops at the partition feed, whose legs are matched and whose
+# term between levels is held by the clock tree check. In run top_20 it
+# reached the feed from level 0's key inputs and made the root, the west
+# branch and level 0's leaf SLVT, so that four levels were clocked apart
+# from the other four.
 proc capture_clock_cells {pin} {
   set cells {}
   set clock_iterm ""
@@ -78,7 +83,7 @@ proc capture_clock_cells {pin} {
       break
     }
     set inst [$driver getInst]
-    if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+    if {![regexp {^BUFx} [[$inst getMaster] getName]] || [string match part_clock_* [$inst getName]]} {
       break
     }
     lappend cells $inst

@@ -75,6 +75,18 @@ proc part_insertion {lib_file view_source} {
 # ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
+# The tree is routed on M5 and above, whose resistance is a third of the
+# platform's clock estimate. Its capacitance is M5's times 1.4: with M5's
+# alone, the gate groups of run top_20's routed top at sign-off's
+# extraction stood up to 50 ps from where the tree had put them against
+# the register mean, the wire-heavy hub tree late and the key input group
+# behind its buffer chain early. At 1.4 the two gated groups that hold
+# port registers (the key inputs' and _17211_'s) match within 4 ps at SS
+# and FF, and every group within 23 ps (scripts/clock_wire_fit.tcl).
+proc set_clock_wire_estimate {} {
+  set_wire_rc -clock -resistance 0.0193005 -capacitance [expr {1.4 * 0.171593}]
+}
+
 # Mean arrival of a clock's rising edge at the top's registers, per corner,
 # in ps. Clock gates and partitions are left out, as in the SDC's budgets.
 proc register_arrival {clock} {

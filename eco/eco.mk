@@ -33,8 +33,12 @@ $(PART_ECO)/repair.sum: $(PART_ECO)/1_withdrawn.odb FORCE
 $(PART_ECO)/route.sum: $(PART_ECO)/2_repair.odb FORCE
 	@$(call update_sum,$(PART_ECO)/2_repair.odb $(PART_ECO_COMMON) eco/route.tcl)
 
-$(PART_ECO)/final.sum: $(PART_ECO)/3_route.odb FORCE
-	@$(call update_sum,$(PART_ECO)/3_route.odb $(PART_ECO_COMMON) $(KIT_UPDATE)/rcx_patterns.rules \
+$(PART_ECO)/recover.sum: $(PART_ECO)/3_route.odb FORCE
+	@$(call update_sum,$(PART_ECO)/3_route.odb $(PART_ECO_KIT) $(PART_ECO_COMMON) $(PART_SDC) \
+	  eco/extract.tcl eco/part_recover.tcl)
+
+$(PART_ECO)/final.sum: $(PART_ECO)/3_recover.odb FORCE
+	@$(call update_sum,$(PART_ECO)/3_recover.odb $(PART_ECO_COMMON) $(KIT_UPDATE)/rcx_patterns.rules \
 	  eco/extract.tcl eco/instances.tcl eco/final.tcl)
 
 # ----------------------------------------------------------------------------
@@ -51,7 +55,7 @@ $(PART_ECO)/1_withdrawn.odb: $(PART_ECO)/start.tsv
 	$(call eco_extract,$@,$(PART_ECO)/1_withdrawn.spef) 2>&1 | tee $(PART_ECO_LOGS)/1_extract.log
 
 # ----------------------------------------------------------------------------
-# Repair, route and final database
+# Repair, route, recovery and final database
 # ----------------------------------------------------------------------------
 $(PART_ECO)/2_repair.odb: $(PART_ECO)/repair.sum
 	$(PART_ECO_RUN) eco/part_repair.tcl 2>&1 | tee $(PART_ECO_LOGS)/2_repair.log
@@ -65,8 +69,13 @@ $(PART_ECO)/3_route.odb: $(PART_ECO)/route.sum
 	  grep -q 'FLW-0213' $(PART_ECO_LOGS)/3_route_$$attempt.log || exit 1; \
 	done; test -f $@
 
+# Flavor swaps on the routed wires, which keep every wire as it is
+$(PART_ECO)/3_recover.odb: $(PART_ECO)/recover.sum
+	$(call eco_extract,$(PART_ECO)/3_route.odb,$(PART_ECO)/3_route.spef) 2>&1 | tee $(PART_ECO_LOGS)/3_extract.log
+	$(PART_ECO_RUN) eco/part_recover.tcl 2>&1 | tee $(PART_ECO_LOGS)/3_recover.log
+
 $(PART_ECO)/4_final.odb: $(PART_ECO)/final.sum
-	$(PART_ECO_RUN) eco/final.tcl 2>&1 | tee $(PART_ECO_LOGS)/4_final.log
+	ECO_ROUTED=$(PART_ECO)/3_recover.odb $(PART_ECO_RUN) eco/final.tcl 2>&1 | tee $(PART_ECO_LOGS)/4_final.log
 	$(call eco_extract,$@,$(PART_ECO)/4_final.spef) 2>&1 | tee $(PART_ECO_LOGS)/4_extract.log
 
 # The memory ships no layout: its cell stays empty in the GDS

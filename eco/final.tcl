@@ -3,7 +3,9 @@
 # ============================================================================
 source eco/session.tcl
 
-read_db $eco_dir/3_route.odb
+# The partition's recovery stage names its swapped database; the top's
+# final stage takes the route's own
+read_db [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "$eco_dir/3_route.odb"}]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

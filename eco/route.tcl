@@ -333,6 +333,26 @@ foreach net $touched {
 puts "Nets unrouted: [llength $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/3_route_congestion.rpt
 
+# The incremental global route left two new nets of run part_18 without a
+# guide, one of them the 70 loads behind a repair buffer. The box below
+# then held that net to the lowest three layers, and its wire to the far
+# load took 95 ps at SS against 87 ps on a guide of the global router.
+# Touched nets still without guides are routed again on their own, and
+# every other net keeps its guides.
+set unguided {}
+foreach net $touched {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unguided $net
+  }
+}
+if {[llength $unguided] > 0} {
+  puts "Touched nets without guides after the incremental route: [join [lmap net $unguided { $net getName }] {, }]"
+  foreach net $unguided {
+    grt::add_net_to_route $net
+  }
+  global_route
+}
+
 # The incremental global route left no guide for a new two-pin net whose
 # pins lie 2.5 um apart (hold8453/Y to a scan input, run top_eco_3), and
 # the detailed router then left that net without a wire, which only

@@ -19,19 +19,19 @@ acl_part_eco,bench_idle_end_ns,5923.04
 acl_part_eco,bench_idle_start_ns,3196.04
 acl_part_eco,bench_lookup_latency_cycles,36
 acl_part_eco,bench_lookup_slots_pct,100
-acl_part_eco,cell_area_um2,3311.41
-acl_part_eco,changed_instances_pct,0.814282
+acl_part_eco,cell_area_um2,3043.87
+acl_part_eco,changed_instances_pct,0.899056
 acl_part_eco,core_area_um2,15695.1
 acl_part_eco,die_area_um2,16241
 acl_part_eco,excepted_endpoints,0
 acl_part_eco,exceptions,4
-acl_part_eco,hold_slack_ns,0.010303
+acl_part_eco,hold_slack_ns,0.000984
 acl_part_eco,period_ns,0.909
-acl_part_eco,power_mw,23.288
-acl_part_eco,setup_slack_ns,0.007196
+acl_part_eco,power_mw,22.8002
+acl_part_eco,setup_slack_ns,0.006493
 acl_part_eco,synth_cells,19090
 acl_part_eco,timed_endpoints,16646
-acl_part_eco,wire_length_um,220074
+acl_part_eco,wire_length_um,204310
 acl_top,bench_idle_end_ns,5923.04
 acl_top,bench_idle_start_ns,3196.04
 acl_top,bench_lookup_latency_cycles,36

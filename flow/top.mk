@@ -96,7 +96,7 @@ $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/5_2_eco_route.spef FORCE
 
 $(TOP_BUILD)/slew.sum: $(TOP_BUILD)/5_3_eco.odb FORCE
 	@$(call update_sum,$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_2_eco_route.spef $(VIEW_FILES) \
-	  $(TOP_COMMON) $(TOP_SDC) flow/top/procs.tcl flow/top/eco_procs.tcl flow/top/eco_slew.tcl)
+	  $(TOP_COMMON) $(TOP_SDC) flow/top/procs.tcl flow/top/eco_procs.tcl flow/top/port_skew.tcl flow/top/eco_slew.tcl)
 
 $(TOP_BUILD)/final.sum: $(TOP_BUILD)/5_4_slew.odb FORCE
 	@$(call update_sum,$(TOP_BUILD)/5_4_slew.odb $(VIEW_FILES) $(TOP_COMMON) $(TOP_SDC) \

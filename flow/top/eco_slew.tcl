@@ -13,6 +13,7 @@ source flow/common/openroad.tcl
 source flow/common/steps.tcl
 source flow/top/procs.tcl
 source flow/top/eco_procs.tcl
+source flow/top/port_skew.tcl
 
 foreach corner $flow_corners {
   read_liberty -corner $corner $part_libs($corner)
@@ -30,22 +31,39 @@ file mkdir $build_dir/reports
 set slew_over [sta::max_slew_violation_count]
 set cap_over  [sta::max_capacitance_violation_count]
 puts "Pins over the slew limit: $slew_over, over the capacitance limit: $cap_over"
-if {$slew_over == 0 && $cap_over == 0} {
-  puts "Slew ECO: nothing to repair"
-  write_db $build_dir/5_4_slew.odb
-  exit
-}
 
 # ----------------------------------------------------------------------------
-# Repair and incremental route
+# Port registers, repair and incremental route
 # ----------------------------------------------------------------------------
+# These parasitics read the register mean within 0.1 ps of sign-off's in
+# run top_22. The goal leaves 10 ps of the 45.45 ps limit for the route of
+# the touched clock nets. A full route after this step had stalled in its
+# 18th pass with 1,096 markers (run top_23).
 set masters [cell_masters]
 set before  [net_signatures]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock  $min_clock_layer-$max_routing_layer
 build_placer_grid
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
+set port_changes [balance_port_registers {key_valid key_data[*] key_tag[*]} \
+  {key_ready res_valid res_rule[*] res_tag[*] res_error} 35.0 BUFx8_ASAP7_75t_$vt_primary \
+  {SS 23.0 TT 17.4 FF 13.5} 5.0]
+puts "Port register delay buffers added: [lindex $port_changes 0], taken out: [lindex $port_changes 1]"
+set hold_cell HB4xp67_ASAP7_75t_$vt_primary
+unset_dont_use [get_lib_cells */$hold_cell]
+lappend port_changes [repair_moved_hold 5.0 $hold_cell]
+set_dont_use [get_lib_cells */$hold_cell]
+puts "Delay cells for hold after the clock moves: [lindex $port_changes 2]"
+if {$slew_over == 0 && $cap_over == 0 && [tcl::mathop::+ {*}$port_changes] == 0} {
+  puts "Slew ECO: nothing to repair"
+  global_route -end_incremental
+  write_db $build_dir/5_4_slew.odb
+  exit
+}
+if {$slew_over > 0 || $cap_over > 0} {
+  repair_design -slew_margin 0 -cap_margin 0
+}
+puts "New cells joined to their regions: [join_regions 20.0 $masters]"
 legalize_new $masters
 puts "Nets touched: [unroute_touched $before]"
 global_route -end_incremental

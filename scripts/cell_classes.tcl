@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------------
 # Names given by the flow's steps
 # ----------------------------------------------------------------------------
-# Hold cells: repair_timing -hold, and the top's shift-mode hold ECO
-set hold_names {^hold[0-9]+$ ^eco_shift_hold[0-9]+$}
+# Hold cells: repair_timing -hold, the top's shift-mode hold ECO and its
+# hold cells after the port registers' clocks moved
+set hold_names {^hold[0-9]+$ ^eco_shift_hold[0-9]+$ ^eco_moved_hold[0-9]+$}
 
 # Port buffers: buffer_ports, the top's scan-control port buffers and the
 # buffer after each chain's last flop

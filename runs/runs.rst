@@ -58,7 +58,8 @@ Run records: part_1_first_place.rst (run 1), part_3_scan_enable.rst (runs
 3 to 5), part_7_fanout_limit.rst (runs 6 to 8) and part_9_enable_setup.rst
 (runs 9 and 10), part_12_first_route.rst (run 12) and
 part_13_edge_strips.rst (runs 13 and 14), part_15_eco.rst (run 15) and
-part_16_halo.rst (run 16) and part_17_hold_budgets.rst (runs 17 and 18). The picture part_place.png shows run 16 and is written by ``make part-picture`` (flow/part/layout_image.py):
+part_16_halo.rst (run 16) and part_17_hold_budgets.rst (runs 17 and 18), and part_eco_2.rst the
+kit-update ECO of run 18 closed on its routed wires (run part_eco_2). The picture part_place.png shows run 16 and is written by ``make part-picture`` (flow/part/layout_image.py):
 memories grey, flops blue, clock gates red, buffers and inverters orange,
 other logic green.
 
@@ -149,6 +150,10 @@ clock_feed_1  acl_top  routed, not signed off  +27.1   0       +4.9     0       
 top_18        acl_top  sign-off failed         +40.9   0       +3.7     0         0     -         98fd7b0 (34)
 top_19        acl_top  stopped, shift step     +9.8    0       +7.7     0         -     -         7510bd8 (35)
 top_20        acl_top  sign-off failed         +17.0   0       +5.9     0         0     3,292     97e4845 (36)
+top_22a       acl_top  global route, stopped   -       -       -        -         -     -         - (37)
+top_22        acl_top  sign-off open, clocks   +18.2   0       +6.6     0         0     3,370     03be0ae (38)
+top_23        acl_top  sign-off failed, hold   -       -       -6.9     0         0     -         1109ecb (39)
+top_24        acl_top  signed off              +5.4    0       +5.7     0         0     3,371     1109ecb (40)
 ============  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -239,7 +244,18 @@ at the centres of its loads, stopped by the shift-mode step (DPL-0036);
 timing is global route's after repair; (36) as run 34 with the feed at
 the centres of its loads and the step's fix, main's flow at its commit;
 sign-off failed on the port skew (53.6 ps at FF), timing and area are
-sign-off's.
+sign-off's. (37) the tree balanced at SS and FF on the fitted clock wire
+estimate, with the balance measuring groups before estimating the changes
+of others, stopped at global route with groups up to 125 ps late; (38)
+make top-gds from synthesis on the rebuilt run part_18 partition with
+commit 03be0ae's tree, every stage at eight threads; sign-off passed all
+but the port skew (62.3 ps at SS on the ungated key input registers);
+(39) run 38's databases with the port register step, first in the stage
+before the flavor swaps (its full route stalled and was stopped), then in
+the last slew stage; sign-off passed the clocks check and missed hold by
+6.9 ps at FF on one scan step; (40) as run 39 with a delay cell on that
+step; ``SIGNOFF PASS acl_top`` with ``--record``. Timing and area of runs
+38 to 40 are sign-off's.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -254,7 +270,8 @@ top_eco_3), clean_5_make_release.rst (run clean_5),
 mirror_1_script_text.rst (run mirror_1), clean_6_release.rst (run
 clean_6), hold_diag_1.rst (run hold_diag_1), clock_term_1.rst (run
 clock_term_1), top_slew_1.rst (run top_slew_1), clock_feed_1.rst (run
-clock_feed_1), top_18_hold_budgets.rst (runs top_18 to top_20). Run scan_order_1 has the
+clock_feed_1), top_18_hold_budgets.rst (runs top_18 to top_20),
+top_22_port_skew.rst (runs top_22a to top_24). Run scan_order_1 has the
 record *Run scan_order_1: scan chains ordered by clock leaf*, and run
 top_gates_1 the record *Run top_gates_1: one delay line for the top's
 clock gate groups*. The picture

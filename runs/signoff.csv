@@ -36,19 +36,19 @@ acl_top,bench_idle_end_ns,5923.04
 acl_top,bench_idle_start_ns,3196.04
 acl_top,bench_lookup_latency_cycles,36
 acl_top,bench_lookup_slots_pct,100
-acl_top,cell_area_um2,3357
+acl_top,cell_area_um2,3370.85
 acl_top,core_area_um2,165370
 acl_top,die_area_um2,167238
 acl_top,excepted_endpoints,420
 acl_top,exceptions,14
-acl_top,hold_slack_ns,0.010134
+acl_top,hold_slack_ns,0.00574
 acl_top,max_delays_ns,0.909
 acl_top,period_ns,0.909
-acl_top,power_mw,193.436
-acl_top,setup_slack_ns,0.030383
+acl_top,power_mw,189.372
+acl_top,setup_slack_ns,0.00535
 acl_top,synth_cells,12064
 acl_top,timed_endpoints,27910
-acl_top,wire_length_um,671922
+acl_top,wire_length_um,623807
 acl_top_eco,bench_idle_end_ns,5923.04
 acl_top_eco,bench_idle_start_ns,3196.04
 acl_top_eco,bench_lookup_latency_cycles,36

@@ -114,18 +114,25 @@ clean `make release` of main passes. The changes are:
 Run part_18 signed off the partition on main's flow with 1,186 hold cells
 instead of 4,872 (`SIGNOFF PASS acl_part`, setup +5.56 ps at SS, hold
 +0.25 ps at FF in both modes, power 22.73 mW against 23.21 mW;
-`runs/part_17_hold_budgets.rst`). The top built on it (run top_20) has
-4,060 hold cells, so the block has 13,548 against a goal of at most
-16,000. That top is not signed off (`runs/top_18_hold_budgets.rst`):
-sign-off's port skew of the key input registers is 53.6 ps against
-45.45 ps (the group is balanced at SS and early at FF, and the routed hub
-tree came out later than in release 1.0), the clock term between levels 21.1 ps against 15 ps (before the
-feed's spacing rule), and flat hold at FF misses by 1.31 ps on five key
-paths into level 0. The kit-update ECO of the new partition misses setup
-by 21.27 ps, and the top's ECO was not run. These misses stand in
-`signoff/pending`. The top's slew and repair buffers are 3,460 on run
-top_20 (3,998 in release 1.0, against a goal of 2,650), and a slew target
-by net length (run top_slew_1) added buffers and is not used.
+`runs/part_17_hold_budgets.rst`), and a rebuild on a new machine repeated
+it byte for byte. Its kit-update ECO now closes on the routed wires (run
+part_eco_2: setup +6.49 ps at SS, 0.899% changed instances, `SIGNOFF PASS
+acl_part_eco`; `runs/part_eco_2.rst`).
+
+The top is balanced on a fitted clock wire estimate at SS and FF at once,
+and its slew stage on the extracted route brings the port registers near
+the register mean (`runs/top_22_port_skew.rst`). Run top_24, built from
+synthesis on that partition, is signed off (`SIGNOFF PASS acl_top`,
+setup +5.35 ps at SS, hold +5.74 ps at FF, recorded), with 14,574 hold
+cells in the block against a goal of at most 16,000. The own checks across the hierarchy on it are not all
+met: the clock tree check stands in `signoff/pending` (the ungated turn
+and reset registers are 40 to 60 ps early against the partitions, and one
+boundary pin is 0.7 ps over the 158 ps budget). Flat timing passes on run
+top_24 (setup +5.35 ps at SS, hold +0.25 ps at FF and +11.88 ps across a
+boundary, where run top_20 missed by 1.31 ps). The top's kit-update ECO has not been run on the new
+levels. The top's slew and repair buffers were 3,460 on run top_20 (3,998
+in release 1.0, against a goal of 2,650), and a slew target by net length
+(run top_slew_1) added buffers and is not used.
 
 ## Targets and results
 

@@ -159,6 +159,9 @@ them, so the port step left them 40 to 60 ps early. The feed puts the
 partitions' registers 16 to 24 ps after the top's mean. Flat timing
 passes (``FLAT-TIMING PASS``).
 
+The picture top_24_clock.png shows run top_24's clock cells, drawn by
+``make top-clock-picture`` as top_16_clock.png is.
+
 5. Not run
 ==========
 

@@ -1,12 +1,13 @@
 # ============================================================================
-# eco_slew.tcl : slew repair on the routed top, touched nets routed
+# eco_slew.tcl : clock trims and slew repair on the routed top
 # ============================================================================
 # The ECO route lays every net again, and a long net may then land on
 # lower layers than its repair assumed: in run top_16 three nets from hold
 # buffers at level 3's far corner to the turn register reached 366 ps
 # against 320 ps, with the capacitance unchanged. Pins still over the limit
-# on the final extraction get a buffer here, and only their nets are
-# routed again, incrementally.
+# on the final extraction get a buffer here. The clock is trimmed on the
+# same extraction first, and only the touched nets are routed again,
+# incrementally.
 source flow/top/settings.tcl
 set flow_corners {SS TT FF}
 source flow/common/openroad.tcl
@@ -33,28 +34,44 @@ set cap_over  [sta::max_capacitance_violation_count]
 puts "Pins over the slew limit: $slew_over, over the capacitance limit: $cap_over"
 
 # ----------------------------------------------------------------------------
-# Port registers, repair and incremental route
+# Clock trims, repair and incremental route
 # ----------------------------------------------------------------------------
 # These parasitics read the register mean within 0.1 ps of sign-off's in
-# run top_22. The goal leaves 10 ps of the 45.45 ps limit for the route of
-# the touched clock nets. A full route after this step had stalled in its
-# 18th pass with 1,096 markers (run top_23).
+# run top_22. The port goal leaves 10 ps of the 45.45 ps limit for the
+# route of the touched clock nets. The ungated chains' goal keeps the turn
+# and reset stages inside their hold-side clock terms, which need them
+# within 37 ps of the mean at SS and 7 ps at FF (run top_24). A full route
+# after this step had stalled in its 18th pass with 1,096 markers (run
+# top_23).
+# The feed's swaps keep their wires: taken ahead of the signatures, they
+# leave no net touched. Run top_25 routed the swapped leaf's nets again,
+# which put the other leaf of that branch 1.4 ps later at FF.
+set clock_changes [balance_feed_flavors {L SL R}]
+puts "Partition feed flavor swaps: $clock_changes"
 set masters [cell_masters]
 set before  [net_signatures]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock  $min_clock_layer-$max_routing_layer
 build_placer_grid
 global_route -start_incremental
-set port_changes [balance_port_registers {key_valid key_data[*] key_tag[*]} \
-  {key_ready res_valid res_rule[*] res_tag[*] res_error} 35.0 BUFx8_ASAP7_75t_$vt_primary \
-  {SS 23.0 TT 17.4 FF 13.5} 5.0]
+
+set stage_delays {SS 23.0 TT 17.4 FF 13.5}
+set port_nets [port_register_nets {key_valid key_data[*] key_tag[*]} \
+  {key_ready res_valid res_rule[*] res_tag[*] res_error}]
+set port_changes [balance_clock_nets $port_nets port 35.0 BUFx8_ASAP7_75t_$vt_primary $stage_delays 5.0]
 puts "Port register delay buffers added: [lindex $port_changes 0], taken out: [lindex $port_changes 1]"
+set chain_nets [ungated_chain_nets [concat {*}[dict values $port_nets]]]
+set chain_changes [balance_clock_nets $chain_nets chain 30.0 BUFx8_ASAP7_75t_$vt_primary $stage_delays 5.0]
+puts "Ungated chain delay buffers added: [lindex $chain_changes 0], taken out: [lindex $chain_changes 1]"
+lappend clock_changes {*}$port_changes {*}$chain_changes
+
 set hold_cell HB4xp67_ASAP7_75t_$vt_primary
 unset_dont_use [get_lib_cells */$hold_cell]
-lappend port_changes [repair_moved_hold 5.0 $hold_cell]
+set moved_hold [repair_moved_hold 5.0 $hold_cell]
 set_dont_use [get_lib_cells */$hold_cell]
-puts "Delay cells for hold after the clock moves: [lindex $port_changes 2]"
-if {$slew_over == 0 && $cap_over == 0 && [tcl::mathop::+ {*}$port_changes] == 0} {
+puts "Delay cells for hold after the clock moves: $moved_hold"
+lappend clock_changes $moved_hold
+if {$slew_over == 0 && $cap_over == 0 && [tcl::mathop::+ {*}$clock_changes] == 0} {
   puts "Slew ECO: nothing to repair"
   global_route -end_incremental
   write_db $build_dir/5_4_slew.odb

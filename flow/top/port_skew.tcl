@@ -41,6 +41,26 @@ proc port_register_nets {inputs outputs} {
   return $nets
 }
 
+# Registers on the ungated chains of the tree, by clock net. The chains
+# drive registers scattered over the die (reset stages, turn, key input
+# and pair flags), and on the extraction of run top_24 they stood 40 to 62
+# ps before the register mean at SS, against 3 ps on the placement
+# estimate that balanced them.
+proc ungated_chain_nets {skip} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst getName] in $skip} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+      dict lappend nets [$net getName] [$inst getName]
+    }
+  }
+  return $nets
+}
+
 # Worst early and late offset of registers from the mean, per corner
 proc port_offsets {names means} {
   set offsets [dict create]
@@ -86,6 +106,24 @@ proc net_register_slack {net_name kind} {
   return [expr {$worst * 1e12}]
 }
 
+# Least setup slack on the paths that a net's registers launch
+proc net_launch_slack {net_name} {
+  set worst 1e9
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet [$inst getName]/Q*] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return [expr {$worst * 1e12}]
+}
+
 # Nearest chain buffer towards the port that drives one pin alone
 proc removable_delay {net_name} {
   set net [[ord::get_db_block] findNet $net_name]
@@ -104,18 +142,19 @@ proc removable_delay {net_name} {
   return ""
 }
 
-proc balance_port_registers {inputs outputs goal master stage_delays margin} {
-  build_placer_grid
+# `nets` maps a clock net to the registers that are measured on it, and
+# `label` names them in the log and the delay buffers
+proc balance_clock_nets {nets label goal master stage_delays margin} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set means [register_arrival clk]
   set means [dict filter $means key {*}[dict keys $stage_delays]]
   set removed {}
   set added 0
-  dict for {net_name names} [port_register_nets $inputs $outputs] {
+  dict for {net_name names} $nets {
     set offsets [port_offsets $names $means]
     set miss [port_miss $offsets $stage_delays 0]
-    set line [format "port registers on %-26s %3d: %s" $net_name [llength $names] \
+    set line [format "%s registers on %-26s %3d: %s" $label $net_name [llength $names] \
       [join [lmap {corner range} $offsets { format "%s %+6.1f %+6.1f" $corner {*}$range }] ", "]]
     if {$miss <= $goal} {
       continue
@@ -130,12 +169,20 @@ proc balance_port_registers {inputs outputs goal master stage_delays margin} {
       }
     }
     if {$best > 0} {
-      # A later clock eats into hold at the net's registers
-      set hold [net_register_slack $net_name min]
-      set shift [expr {$best * [dict get $stage_delays FF]}]
-      if {$hold - $shift < $margin} {
-        puts "$line: $best stages would leave hold at [format %.1f [expr {$hold - $shift}]] ps, left as it is"
+      # A later launch eats into setup on the paths that the registers
+      # start, and a later capture into hold, which repair_moved_hold mends
+      set setup [net_launch_slack $net_name]
+      while {$best > 0 && $setup - $best * [dict get $stage_delays SS] < $margin} {
+        incr best -1
+      }
+      if {$best == 0} {
+        puts "$line: one stage would leave launch setup at [format %.1f [expr {$setup - [dict get $stage_delays SS]}]] ps, left as it is"
         continue
+      }
+      set best_miss [port_miss $offsets $stage_delays $best]
+      set hold [expr {[net_register_slack $net_name min] - $best * [dict get $stage_delays FF]}]
+      if {$hold < $margin} {
+        append line [format " (capture hold %.1f ps after)" $hold]
       }
       set loads [lmap iterm [[$block findNet $net_name] getITerms] {
         if {[$iterm isInputSignal]} {
@@ -150,7 +197,7 @@ proc balance_port_registers {inputs outputs goal master stage_delays margin} {
                          [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
       for {set index 0} {$index < $best} {incr index} {
         insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
-          -location $location -buffer_name eco_port_delay -net_name eco_port_net
+          -location $location -buffer_name eco_${label}_delay -net_name eco_${label}_net
         [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
         incr added
       }
@@ -198,26 +245,139 @@ proc balance_port_registers {inputs outputs goal master stage_delays margin} {
 # the result registers behind _17211_ took the scan step from res_epoch[1]
 # to input_key[314]/SI 6.9 ps under hold at FF. Each end under the margin
 # at a loaded corner gets one delay cell ahead of its pin.
+# An end that is still short after its cell gets another, in up to four
+# rounds.
 proc repair_moved_hold {margin delay_cell} {
   global flow_corners
   set dbu [[ord::get_db_block] getDefUnits]
-  set ends [dict create]
-  foreach corner $flow_corners {
-    foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
-                   -group_path_count 1000 -endpoint_path_count 1] {
-      set pin [get_property $end endpoint]
-      if {[get_property $pin is_port]} {
-        continue
+  set count 0
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [dict create]
+    foreach corner $flow_corners {
+      foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        dict set ends [get_full_name $pin] $pin
+        puts [format "moved hold round %d %s: %s to %s %.1f ps" $round $corner \
+          [get_full_name [get_property $end startpoint]] [get_full_name $pin] [get_property $end slack]]
       }
-      dict set ends [get_full_name $pin] $pin
-      puts [format "moved hold %s: %s to %s %.1f ps" $corner [get_full_name [get_property $end startpoint]] \
-        [get_full_name $pin] [get_property $end slack]]
+    }
+    if {[dict size $ends] == 0} {
+      break
+    }
+    dict for {name pin} $ends {
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [lmap value [pin_location $pin] { expr {$value / double($dbu)} }] \
+        -buffer_name eco_moved_hold -net_name eco_moved_hold_net
+    }
+    incr count [dict size $ends]
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Partition feed between adjacent levels
+# ----------------------------------------------------------------------------
+# The feed reached every partition clock pin within 0.4 ps on the placement
+# estimate. On the extraction of run top_24, levels 2 and 5 came 4.6 ps
+# after level 1 at FF, and the hold-side clock term from level 1 to level 2
+# read 17.1 ps against the 15 ps that the partition constraints allow. The
+# feed's leaves and branches take, one swap at a time, the flavor that
+# makes the worst term between adjacent levels least at FF. The three
+# flavors share footprint and pins, so the routing stands.
+
+# Feed cells from a partition clock pin up to the trunk
+proc feed_path {level} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst u_level$level] findITerm clk] getNet]
+  set cells {}
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match part_clock_* [$inst getName]]} {
+      break
+    }
+    lappend cells [$inst getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+# Early or late rising arrival at a pin, per corner, in ps
+proc feed_arrival {pin side} {
+  set times [dict create]
+  dict for {key seconds} [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise $side] {
+    lassign $key clock corner
+    if {$clock eq "clk"} {
+      dict set times $corner [expr {$seconds * 1e12}]
     }
   }
-  dict for {name pin} $ends {
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-      -location [lmap value [pin_location $pin] { expr {$value / double($dbu)} }] \
-      -buffer_name eco_moved_hold -net_name eco_moved_hold_net
+  return $times
+}
+
+# Worst term at a corner over the east-west pairs: the receiving pin late,
+# the sending pin early, less the pessimism at their common feed cell.
+# Levels 3 and 4 meet through the turn register at the top.
+proc feed_worst_term {corner} {
+  sta::worst_slack_cmd max
+  set worst -1e9
+  foreach {send receive} {0 1 1 2 2 3 4 5 5 6 6 7} {
+    set common ""
+    set path [feed_path $receive]
+    foreach cell [feed_path $send] {
+      if {$cell in $path} {
+        set common $cell
+        break
+      }
+    }
+    if {$common eq ""} {
+      utl::error FLW 123 "Levels $send and $receive share no partition feed cell"
+    }
+    set term [expr {[dict get [feed_arrival u_level$receive/clk max] $corner]
+                    - [dict get [feed_arrival u_level$send/clk min] $corner]
+                    - [dict get [feed_arrival $common/Y max] $corner]
+                    + [dict get [feed_arrival $common/Y min] $corner]}]
+    set worst [expr {max($worst, $term)}]
   }
-  return [dict size $ends]
+  return $worst
+}
+
+proc balance_feed_flavors {flavors} {
+  set block [ord::get_db_block]
+  set cells [lsort [lmap inst [$block getInsts] {
+    if {[regexp {^part_clock_(leaf|branch)_[0-9]+$} [$inst getName]]} { $inst getName } else { continue }
+  }]]
+  set worst [feed_worst_term FF]
+  puts [format "Feed term between levels: %.1f ps at FF, %.1f ps at SS" $worst [feed_worst_term SS]]
+  set swaps 0
+  for {set round 0} {$round < 4} {incr round} {
+    set best ""
+    set best_worst [expr {$worst - 0.5}]
+    foreach name $cells {
+      set original [[[$block findInst $name] getMaster] getName]
+      regexp {^(.*_)[A-Z]+$} $original -> stem
+      foreach flavor $flavors {
+        if {"$stem$flavor" eq $original} {
+          continue
+        }
+        replace_cell $name $stem$flavor
+        set after [feed_worst_term FF]
+        replace_cell $name $original
+        if {$after < $best_worst} {
+          set best [list $name $stem$flavor]
+          set best_worst $after
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    replace_cell {*}$best
+    set worst $best_worst
+    incr swaps
+    puts [format "  %s to %s: %.1f ps at FF, %.1f ps at SS" {*}$best $worst [feed_worst_term SS]]
+  }
+  return $swaps
 }

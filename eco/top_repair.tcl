@@ -272,9 +272,33 @@ if {[sta::max_slew_violation_count] > 0} {
 # ----------------------------------------------------------------------------
 # Slower flavors on failing hold paths, then delay cells in the primary
 # flavor, which the kit's ban on small sizes otherwise bars
+set before_hold [instance_masters]
 if {[worst_hold] < $hold_repair_margin} {
   swap_flavors min {SL L L R} $hold_repair_margin $setup_margin
 }
+
+# A slower flavor can take its long net over the slew limit, which the
+# swaps do not guard: in run top_eco_4 held_addr[3] went to SDFHx2 in R
+# and its 110 um net to 343 ps, past what any size of that flavor mends.
+# Such a swap is undone, and the delay cells below take over its hold.
+set undone_swaps 0
+foreach entry [slew_limit_pins] {
+  set pin [get_pins -quiet [regsub -all {[][]} [lindex $entry 0] {\\&}]]
+  if {$pin eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set original [dict get $before_hold [$inst getName]]
+  if {[[$inst getMaster] getName] ne $original} {
+    swap_in_place $inst [[ord::get_db] findMaster $original]
+    incr undone_swaps
+  }
+}
+puts "Hold swaps undone for slew: $undone_swaps"
 if {[worst_hold] < $hold_repair_margin} {
   set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_primary]
   unset_dont_use $delay_cells
@@ -285,7 +309,7 @@ if {[worst_hold] < $hold_repair_margin} {
 # ----------------------------------------------------------------------------
 # Slew and capacitance
 # ----------------------------------------------------------------------------
-# Buffers where driver sizing, ahead of the hold repair, fell short
+# Buffers where driver sizing fell short
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   estimate_parasitics -placement
   repair_design -slew_margin 10 -cap_margin 10

@@ -154,6 +154,10 @@ top_22a       acl_top  global route, stopped   -       -       -        -       
 top_22        acl_top  sign-off open, clocks   +18.2   0       +6.6     0         0     3,370     03be0ae (38)
 top_23        acl_top  sign-off failed, hold   -       -       -6.9     0         0     -         1109ecb (39)
 top_24        acl_top  signed off              +5.4    0       +5.7     0         0     3,371     1109ecb (40)
+top_25        acl_top  signed off, clock tree  +5.3    0       +5.4     0         0     3,374     - (41)
+top_26        acl_top  signed off              +5.3    0       +5.4     0         0     3,374     cfab373 (42)
+top_eco_4     acl_top  ECO, signed off         +13.6   0       +10.5    -         0     -         40cb061 (43)
+top_slew_2    acl_top  routed, extracted       +30.2   0       +6.1     0         0     -         - (44)
 ============  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -255,7 +259,19 @@ before the flavor swaps (its full route stalled and was stopped), then in
 the last slew stage; sign-off passed the clocks check and missed hold by
 6.9 ps at FF on one scan step; (40) as run 39 with a delay cell on that
 step; ``SIGNOFF PASS acl_top`` with ``--record``. Timing and area of runs
-38 to 40 are sign-off's.
+38 to 40 are sign-off's. (41) run 40's databases with the slew stage's clock trims (feed flavor,
+ungated chain nets), the feed swapped after the stage recorded its nets,
+so that the feed was routed again; signed off, the clock tree check
+failed on the east-west term (15.4 ps at FF); (42) as run 41 with the feed
+swapped first, which keeps its wires; signed off with ``--record``, and
+the clock tree check passes; (43) the kit-update ECO on run 42's top,
+with a hold swap that broke the slew limit undone. Timing and area of
+runs 41 to 43 are sign-off's; (44) run top_24's ``5_1_shift.odb`` through
+the repair before the detailed route with the spine command drivers sized
+(INVx6, SDFHx3), the detailed route and its extraction at four threads,
+not kept. The stage added 283 repair buffers against 2,062, and one
+clock pin was over 320 ps at SS on the extraction. Timing is that of the
+extraction.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -271,7 +287,9 @@ mirror_1_script_text.rst (run mirror_1), clean_6_release.rst (run
 clean_6), hold_diag_1.rst (run hold_diag_1), clock_term_1.rst (run
 clock_term_1), top_slew_1.rst (run top_slew_1), clock_feed_1.rst (run
 clock_feed_1), top_18_hold_budgets.rst (runs top_18 to top_20),
-top_22_port_skew.rst (runs top_22a to top_24). Run scan_order_1 has the
+top_22_port_skew.rst (runs top_22a to top_24),
+top_25_clock_terms.rst (runs top_25, top_26 and top_eco_4),
+top_slew_2.rst (run top_slew_2). Run scan_order_1 has the
 record *Run scan_order_1: scan chains ordered by clock leaf*, and run
 top_gates_1 the record *Run top_gates_1: one delay line for the top's
 clock gate groups*. The picture

@@ -120,19 +120,21 @@ part_eco_2: setup +6.49 ps at SS, 0.899% changed instances, `SIGNOFF PASS
 acl_part_eco`; `runs/part_eco_2.rst`).
 
 The top is balanced on a fitted clock wire estimate at SS and FF at once,
-and its slew stage on the extracted route brings the port registers near
-the register mean (`runs/top_22_port_skew.rst`). Run top_24, built from
-synthesis on that partition, is signed off (`SIGNOFF PASS acl_top`,
-setup +5.35 ps at SS, hold +5.74 ps at FF, recorded), with 14,574 hold
-cells in the block against a goal of at most 16,000. The own checks across the hierarchy on it are not all
-met: the clock tree check stands in `signoff/pending` (the ungated turn
-and reset registers are 40 to 60 ps early against the partitions, and one
-boundary pin is 0.7 ps over the 158 ps budget). Flat timing passes on run
-top_24 (setup +5.35 ps at SS, hold +0.25 ps at FF and +11.88 ps across a
-boundary, where run top_20 missed by 1.31 ps). The top's kit-update ECO has not been run on the new
-levels. The top's slew and repair buffers were 3,460 on run top_20 (3,998
-in release 1.0, against a goal of 2,650), and a slew target by net length
-(run top_slew_1) added buffers and is not used.
+and its slew stage on the extracted route brings the port registers and
+the ungated chain registers near the register mean and balances the
+partition feed by flavor (`runs/top_22_port_skew.rst`,
+`runs/top_25_clock_terms.rst`). Run top_26, built on that partition, is
+signed off (`SIGNOFF PASS acl_top`, setup +5.34 ps at SS, hold +5.45 ps
+at FF, recorded), with 14,574 hold cells in the block against a goal of
+at most 16,000. The clock tree check across the hierarchy passes on it
+(east-west term 13.4 ps at FF against 15 ps), and so does flat timing
+(setup +5.34 ps at SS, hold +0.25 ps at FF and +18.15 ps across a
+boundary). The top's kit-update ECO on it changed 30 instances (0.136%)
+and is signed off (run top_eco_4, `SIGNOFF PASS acl_top_eco`, setup
++13.61 ps at SS, hold +10.47 ps at FF, recorded). The top's slew and
+repair buffers are 3,487 (3,998 in release 1.0, against a goal of 2,650),
+and a slew target by net length (run top_slew_1) added buffers and is not
+used.
 
 ## Targets and results
 

@@ -158,6 +158,7 @@ top_25        acl_top  signed off, clock tree  +5.3    0       +5.4     0       
 top_26        acl_top  signed off              +5.3    0       +5.4     0         0     3,374     cfab373 (42)
 top_eco_4     acl_top  ECO, signed off         +13.6   0       +10.5    -         0     -         40cb061 (43)
 top_slew_2    acl_top  routed, extracted       +30.2   0       +6.1     0         0     -         - (44)
+top_27        acl_top  sign-off failed         -11.0   -11.0   -        0         0     -         - (45)
 ============  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -271,7 +272,11 @@ the repair before the detailed route with the spine command drivers sized
 (INVx6, SDFHx3), the detailed route and its extraction at four threads,
 not kept. The stage added 283 repair buffers against 2,062, and one
 clock pin was over 320 ps at SS on the extraction. Timing is that of the
-extraction.
+extraction. (45) run top_26's ``3_2_scan_stitch.odb`` to GDS with
+the spine command drivers sized in the repair after placement, at eight
+threads in a private build folder, not kept; 1,166 slew and repair
+buffers, sign-off stopped after its timing checks (setup -11.0 ps at SS,
+one clock pin at 321.5 ps), and the clock tree check failed.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -289,7 +294,8 @@ clock_term_1), top_slew_1.rst (run top_slew_1), clock_feed_1.rst (run
 clock_feed_1), top_18_hold_budgets.rst (runs top_18 to top_20),
 top_22_port_skew.rst (runs top_22a to top_24),
 top_25_clock_terms.rst (runs top_25, top_26 and top_eco_4),
-top_slew_2.rst (run top_slew_2). Run scan_order_1 has the
+top_slew_2.rst (run top_slew_2), top_27_spine_drivers.rst (run
+top_27). Run scan_order_1 has the
 record *Run scan_order_1: scan chains ordered by clock leaf*, and run
 top_gates_1 the record *Run top_gates_1: one delay line for the top's
 clock gate groups*. The picture

@@ -132,9 +132,13 @@ at most 16,000. The clock tree check across the hierarchy passes on it
 boundary). The top's kit-update ECO on it changed 30 instances (0.136%)
 and is signed off (run top_eco_4, `SIGNOFF PASS acl_top_eco`, setup
 +13.61 ps at SS, hold +10.47 ps at FF, recorded). The top's slew and
-repair buffers are 3,487 (3,998 in release 1.0, against a goal of 2,650),
-and a slew target by net length (run top_slew_1) added buffers and is not
-used.
+repair buffers are 3,487 (3,998 in release 1.0, against a goal of 2,650).
+Most sit on the spine's command nets, whose pair registers and inverters
+synthesis leaves at the smallest sizes (run top_slew_2). Sizing those
+drivers at placement gave 1,166 (run top_27), but that build missed
+sign-off on the clock trunk's slew and one setup path and failed the
+clock tree check, so the change is not in the flow
+(`runs/top_27_spine_drivers.rst`).
 
 ## Targets and results
 

@@ -102,6 +102,19 @@ Memory grid left out of the power grid             PSM-0069, check connectivity 
 The overlap and outside-core checks of the floorplan script itself
 (FLW-0013, FLW-0015) were not reached, because place_macro stops first.
 
+Signed-off builds
+=================
+
+The frozen build was first signed off in run top_15 and again, with
+register trees built from the floorplan, in run top_16 (``SIGNOFF PASS
+acl_top``, setup +30.4 ps at SS, hold +10.1 ps at FF). Commit d0c8eb2 then
+added a procedure to a script that the top's stages source, and from it on
+every clean rebuild of the top (runs clean_3, clean_5 and clean_6) mirrors
+one cell more after the tree and takes its own course from there, within
+sign-off's record tolerance of run top_16 (run mirror_1). The kit-update
+ECO was closed on that rebuilt top in run top_eco_3, after runs top_eco_1
+and top_eco_2 on run top_16's.
+
 Top runs
 ========
 

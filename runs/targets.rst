@@ -132,3 +132,23 @@ mode. The shift mode's 3,000 ps budgets were not timed apart. The probe
 runs on the RTL, not on a netlist. The top database will be rebuilt, and
 these figures then need ``make epoch-loop port-budgets sizes`` on the new
 build.
+
+6. Sources of the release table
+===============================
+
+The survivors, and why each cannot show at the ports, are in
+``runs/bench_1_mutants.rst``; ``make gate-probe`` checks the invariants behind
+that reasoning over every bench run. Sign-off's port check finds the SDC's
+budgets no easier than the specification's and gives no figure per group.
+The budget rows therefore come from ``make port-budgets``, which times each
+port group of the released top on sign-off's parasitics in sign-off's
+session order; its worst slacks equal sign-off's (setup +29.5 ps and hold
++28.5 ps at SS, setup +276.9 ps and hold +10.5 ps at FF). The loop slack
+comes from ``make epoch-loop`` in the same session, and the drain count from
+the epoch-loop invariant that ``make gate-probe`` binds into every bench run.
+The utilization row holds the cells that synthesis made, the taps and the
+macros to the band that the floorplan's rounding sets on the locked
+outline. The size rows come from ``make sizes`` on the frozen build; the ECO
+adds four cells at the top and none in the partition. The sections above
+and ``runs/hier_checks.rst`` describe these checks and their faults, and
+``runs/clean_6_release.rst`` gives the run.

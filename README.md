@@ -196,35 +196,9 @@ as caught); the ECO's sign-off of the same RTL found it surviving, as every
 earlier run did. It changes only the power, and no port can show it, so 29
 of 30 is the figure that stands (`runs/clean_6_release.rst`).
 
-The survivors, and why each cannot show at the ports, are in
-`runs/bench_1_mutants.rst`; `make gate-probe` checks the invariants behind
-that reasoning over every bench run. Sign-off's port check finds the SDC's
-budgets no easier than the specification's and gives no figure per group.
-The budget rows therefore come from `make port-budgets`, which times each
-port group of the released top on sign-off's parasitics in sign-off's
-session order; its worst slacks equal sign-off's (setup +29.5 ps and hold
-+28.5 ps at SS, setup +276.9 ps and hold +10.5 ps at FF). The loop slack
-comes from `make epoch-loop` in the same session, and the drain count from
-the epoch-loop invariant that `make gate-probe` binds into every bench run.
-The utilization row holds the cells that synthesis made, the taps and the
-macros to the band that the floorplan's rounding sets on the locked
-outline. The size rows come from `make sizes` on the frozen build; the ECO
-adds four cells at the top and none in the partition. `runs/targets.rst`
-and `runs/hier_checks.rst` describe these checks and their faults, and
-`runs/clean_6_release.rst` gives the run.
-
-## History
-
-The frozen build was first signed off in run top_15 and again, with
-register trees built from the floorplan, in run top_16 (`SIGNOFF PASS
-acl_top`, setup +30.4 ps at SS, hold +10.1 ps at FF). Commit d0c8eb2 then
-added a procedure to a script that the top's stages source, and from it on
-every clean rebuild of the top (runs clean_3, clean_5 and clean_6) mirrors
-one cell more after the tree and takes its own course from there, within
-sign-off's record tolerance of run top_16 (run mirror_1). The kit-update
-ECO was closed on that rebuilt top in run top_eco_3, after runs top_eco_1
-and top_eco_2 on run top_16's. `runs/runs.rst` lists every run with its
-record.
+The sources of each figure and the checks behind the budget, loop and
+size rows are described in `runs/targets.rst`, and the run in
+`runs/clean_6_release.rst`.
 
 ## Layout of the repository
 

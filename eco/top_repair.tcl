@@ -107,6 +107,18 @@ proc drive_ladder {master} {
   return [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $ladder]] { lindex $entry 2 }]
 }
 
+# Driver pin of the net of a pin that the slew report names, or "" when it
+# cannot be found or is not alone
+proc slew_pin_driver {name} {
+  # The report prints names plainly; brackets would read as a bus index
+  set pin [get_pins -quiet [regsub -all {[][]} $name {\\&}]]
+  if {$pin eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  return [expr {[llength $driver] == 1 ? $driver : ""}]
+}
+
 proc size_for_slew {margin} {
   set sized 0
   set buffered 0
@@ -114,18 +126,12 @@ proc size_for_slew {margin} {
   set boxes [hold_boxes]
   foreach entry [slew_limit_pins] {
     lassign $entry name limit
-    # The report prints names plainly; brackets would read as a bus index
-    set pin [get_pins -quiet [regsub -all {[][]} $name {\\&}]]
-    if {$pin eq ""} {
+    set driver [slew_pin_driver $name]
+    if {$driver eq ""} {
       lappend unmet $name
       continue
     }
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-      lappend unmet $name
-      continue
-    }
+    set net [get_nets -of_objects $driver]
     set inst [sta::sta_to_db_inst [$driver instance]]
     set loads [get_pins -of_objects $net -filter "direction==input"]
     set start [$inst getMaster]
@@ -283,12 +289,8 @@ if {[worst_hold] < $hold_repair_margin} {
 # Such a swap is undone, and the delay cells below take over its hold.
 set undone_swaps 0
 foreach entry [slew_limit_pins] {
-  set pin [get_pins -quiet [regsub -all {[][]} [lindex $entry 0] {\\&}]]
-  if {$pin eq ""} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[llength $driver] != 1} {
+  set driver [slew_pin_driver [lindex $entry 0]]
+  if {$driver eq ""} {
     continue
   }
   set inst [sta::sta_to_db_inst [$driver instance]]

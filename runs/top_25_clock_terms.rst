@@ -121,8 +121,11 @@ its repair with FLW-0203. The hold flavor swaps had put
 343 ps at ``_16816_/A``, which no size of that flavor mends. The swaps
 guard setup but not slew, so a hold swap whose driver's net then breaks
 the slew limit is now undone, and the delay cells after it take over its
-hold (one swap undone, slew 0). Run top_eco_4 then ran on run top_26's
-database.
+hold (one swap undone, slew 0). The guard belongs in the shared flavor
+swap procedure (``swap_flavors`` in ``flow/common/steps.tcl``), but every
+stage of both levels sources that file, so it was put in the ECO's repair
+alone and the procedure is left for a change that rebuilds both levels.
+Run top_eco_4 then ran on run top_26's database.
 
 The ECO changed 30 instances (0.136%, against under 6%) and left no
 withdrawn cell (``ECO-CHECK PASS``). Its own timing on the raised
@@ -147,6 +150,12 @@ The own checks of the frozen build on run top_26 passed too: IR drop per
 rail, level targets, epoch loop, port budgets, scan shift, idle power
 (3.11% partition, 5.44% block), the partition floorplan targets, clock
 groups, ``make sizes`` and the kit-update estimate.
+
+After these runs the slack lookups at a net's registers were folded into
+one procedure, and so were the ECO repair's lookups of a reported pin's
+driver. The slew stage at six threads and the ECO repair at four then
+wrote databases byte-equal to those of runs top_26 and top_eco_4
+(``5_4_slew.odb`` 65a7b80a1077, ``2_repair.odb`` 5e9b3468c299).
 
 5. Not run
 ==========

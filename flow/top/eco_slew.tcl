@@ -43,6 +43,7 @@ puts "Pins over the slew limit: $slew_over, over the capacitance limit: $cap_ove
 # within 37 ps of the mean at SS and 7 ps at FF (run top_24). A full route
 # after this step had stalled in its 18th pass with 1,096 markers (run
 # top_23).
+
 # The feed's swaps keep their wires: taken ahead of the signatures, they
 # leave no net touched. Run top_25 routed the swapped leaf's nets again,
 # which put the other leaf of that branch 1.4 ps later at FF.

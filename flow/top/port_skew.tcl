@@ -84,40 +84,21 @@ proc port_miss {offsets stage_delays stages} {
   return $worst
 }
 
-# Least hold (early) or setup (late) slack at the data pins of a net's
-# registers
-proc net_register_slack {net_name kind} {
+# Least hold (min) or setup (max) slack at pins of a net's registers: the
+# data pins by default, the outputs for the paths that they launch
+proc net_register_slack {net_name kind {patterns {D SI}}} {
   set worst 1e9
   foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       continue
     }
-    foreach pin_name {D SI} {
-      set pin [get_pins -quiet [$inst getName]/$pin_name]
-      if {[llength $pin]} {
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet [$inst getName]/$pattern] {
         set slack [get_property $pin slack_$kind]
         if {$slack ne "" && $slack < $worst} {
           set worst $slack
         }
-      }
-    }
-  }
-  return [expr {$worst * 1e12}]
-}
-
-# Least setup slack on the paths that a net's registers launch
-proc net_launch_slack {net_name} {
-  set worst 1e9
-  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach pin [get_pins -quiet [$inst getName]/Q*] {
-      set slack [get_property $pin slack_max]
-      if {$slack ne "" && $slack < $worst} {
-        set worst $slack
       }
     }
   }
@@ -171,7 +152,7 @@ proc balance_clock_nets {nets label goal master stage_delays margin} {
     if {$best > 0} {
       # A later launch eats into setup on the paths that the registers
       # start, and a later capture into hold, which repair_moved_hold mends
-      set setup [net_launch_slack $net_name]
+      set setup [net_register_slack $net_name max Q*]
       while {$best > 0 && $setup - $best * [dict get $stage_delays SS] < $margin} {
         incr best -1
       }

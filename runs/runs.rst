@@ -313,7 +313,8 @@ record *Run scan_order_1: scan chains ordered by clock leaf*, and run
 top_gates_1 the record *Run top_gates_1: one delay line for the top's
 clock gate groups*. The picture
 top_16_clock.png shows
-run top_16's clock cells (``make top-clock-picture``). The picture
+run top_16's clock cells (``make top-clock-picture``), and
+top_24_clock.png and top_26_clock.png those of runs top_24 and top_26. The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
 same timing figures up to global route).
 

@@ -100,6 +100,9 @@ Flat timing across both levels (``make flat-timing``) passed, with setup
 at FF across a boundary (``pair_3_4_cmd_data[235]`` to level 4), against
 +11.88 ps on run top_24.
 
+The picture top_26_clock.png shows run top_26's clock cells, drawn by
+``make top-clock-picture`` as top_24_clock.png is.
+
 Sign-off of run top_26, with ``--record``, passed::
 
    PASS  slack        30 of 30 items passed, 184 s

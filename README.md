@@ -123,14 +123,14 @@ The top is balanced on a fitted clock wire estimate at SS and FF at once,
 and its slew stage on the extracted route brings the port registers and
 the ungated chain registers near the register mean and balances the
 partition feed by flavor (`runs/top_22_port_skew.rst`,
-`runs/top_25_clock_terms.rst`). Run top_26, built on that partition, is
-signed off (`SIGNOFF PASS acl_top`, setup +5.34 ps at SS, hold +5.45 ps
+`runs/top_25_clock_terms.rst`). Run top_26 (commit cfab373), built on
+that partition, is signed off (`SIGNOFF PASS acl_top`, setup +5.34 ps at SS, hold +5.45 ps
 at FF, recorded), with 14,574 hold cells in the block against a goal of
 at most 16,000. The clock tree check across the hierarchy passes on it
 (east-west term 13.4 ps at FF against 15 ps), and so does flat timing
 (setup +5.34 ps at SS, hold +0.25 ps at FF and +18.15 ps across a
 boundary). The top's kit-update ECO on it changed 30 instances (0.136%)
-and is signed off (run top_eco_4, `SIGNOFF PASS acl_top_eco`, setup
+and is signed off (run top_eco_4, commit 40cb061, `SIGNOFF PASS acl_top_eco`, setup
 +13.61 ps at SS, hold +10.47 ps at FF, recorded). The top's slew and
 repair buffers are 3,487 (3,998 in release 1.0, against a goal of 2,650).
 Most sit on the spine's command nets, whose pair registers and inverters

@@ -191,15 +191,21 @@ $(TOP_BUILD)/5_2_eco_route.spef: $(TOP_BUILD)/extract_eco.sum
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.sum
 	$(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_LOGS)/5_3_eco.log
 
-# Slew left over the limit after the ECO route, with its nets routed again
+# Slew left over the limit after the ECO route, with its nets routed again.
+# The detailed route's result follows the thread count, and the signed-off
+# top (run top_26) ran this stage and the final one at six threads, so both
+# stay at six whatever NUM_THREADS is
+TOP_LATE_THREADS := 6
+OPENROAD_LATE = openroad -no_init -no_splash -threads $(TOP_LATE_THREADS) -exit
+
 $(TOP_BUILD)/5_4_slew.odb: $(TOP_BUILD)/slew.sum
-	$(OPENROAD) flow/top/eco_slew.tcl 2>&1 | tee $(TOP_LOGS)/5_4_slew.log
+	$(OPENROAD_LATE) flow/top/eco_slew.tcl 2>&1 | tee $(TOP_LOGS)/5_4_slew.log
 
 # ----------------------------------------------------------------------------
 # Final views and GDS
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.sum
-	$(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_LOGS)/6_1_final.log
+	$(OPENROAD_LATE) flow/top/final.tcl 2>&1 | tee $(TOP_LOGS)/6_1_final.log
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 

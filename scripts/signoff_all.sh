@@ -121,8 +121,10 @@ step eco_checks     make eco-checks
 step handoff_eco    make handoff-eco NUM_THREADS="$threads"
 
 echo
-grep -h "^SIGNOFF" build/signoff/acl_part/*.log build/signoff/acl_top/*.log \
-  build/signoff/acl_part_eco/*.log build/signoff/acl_top_eco/*.log 2>/dev/null | head -4
+# The verdict lines of the four sign-off runs, as their steps logged them
+for name in part_signoff top_signoff part_eco_signoff top_eco_signoff; do
+  grep -h "^SIGNOFF" "$out/$name.log" 2>/dev/null || echo "$name: no SIGNOFF line"
+done
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi

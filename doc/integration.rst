@@ -109,6 +109,13 @@ edge at the pin, with zero minimum delay for hold. They are listed below.
                                                           and out       ``reg_clk``
    ==========================================  =========  ============  ===================
 
+The partition that is delivered with the top carries budgets of its own
+in its hand-off constraints, with a hold side: its outputs change no
+earlier than 63 ps after its clock reference, and its inputs may change
+48 ps after it (section 12.4 of the specification). A chip that times
+the partition alone uses those figures, and flat timing of the block
+checks them on every boundary path.
+
 The 360 ps input budget assumes that the parser's output registers abut the
 west edge, and leaves 522 ps inside the block (909 ps less 360 ps and the
 27 ps setup uncertainty). The 410 ps output budget leaves the block 472 ps
@@ -164,38 +171,42 @@ the frozen build, so the LEF abstracts of both builds are equal.
 The ECO changed the instances below against the frozen database of each
 level. A change is an added, removed or resized instance or a swap to
 another flavor, and the limit is under 6% of the level's logic instances.
-A clean checkout rebuilds the frozen top as run clean_3 built it, and the
-top's figures are of the ECO on that top. Release run clean_6 rebuilt
-both builds from a clean checkout and repeated these figures exactly.
+Release run clean_7 rebuilt both builds from a clean checkout and gave
+these figures.
 
 .. table:: Instances changed by the kit-update ECO
 
    ==========  ===============  =========================  ==================  ===========
    Level       Logic instances  Changed                    Share               Run
    ==========  ===============  =========================  ==================  ===========
-   acl_part    26,158           213 flavor swaps           0.814%              part_eco_1
-   acl_top     21,336           49 flavor swaps for hold,  0.253%              top_eco_3
-                                1 driver sized in place,
-                                2 drive buffers, 1 hold
-                                buffer, 1 clock buffer
+   acl_part    22,468           195 flavor swaps, 7 drive  0.899%              clean_7
+                                buffers for slew
+   acl_top     21,997           28 flavor swaps, 1 driver  0.136%              clean_7
+                                sized in place, 1 clock
+                                buffer
    ==========  ===============  =========================  ==================  ===========
 
-On the updated kit the partition's setup slack at SS is +7.20 ps and the
-top's +17.20 ps, and hold at FF is +10.30 ps and +14.76 ps (sign-off).
-Flat timing across both levels gives +3.70 ps of hold at FF at worst, on
-key input block outputs into level 0. The added clock buffer delays the
-key input registers, whose port skew at FF is 37.4 ps against 45.45 ps.
-The port budgets were not measured again on the ECO build.
+On the updated kit the partition's setup slack at SS is +6.49 ps and the
+top's +13.61 ps, and hold at FF is +0.98 ps and +10.47 ps (sign-off).
+Flat timing across both levels gives +0.98 ps of hold at FF at worst,
+inside a partition, and +11.61 ps across a boundary. The added clock
+buffer delays the key input registers, whose port skew at FF is 36.8 ps
+against 45.45 ps. The port budgets were not measured again on the ECO
+build.
 
 9. Open Items
 =============
 
-Release 1.0 is commit 5def612. Its release run clean_6 (``make release``
-from a clean checkout) signed off both levels of both builds with the
-release bars (``SIGNOFF PASS`` at ``acl_part``, ``acl_top``,
-``acl_part_eco`` and ``acl_top_eco``, every corner and both modes), passed
-every own check and wrote and read back the hand-off views of both builds.
-The items below are open.
+Release 1.1 is commit 2721043; release 1.0 (commit 5def612) is the
+previous release. Release run clean_7 (``make release`` from a clean
+checkout) signed off both levels of both builds with the release bars
+(``SIGNOFF PASS`` at ``acl_part``, ``acl_top``, ``acl_part_eco`` and
+``acl_top_eco``, every corner and both modes), passed every own check and
+wrote and read back the hand-off views of both builds. Against release
+1.0, the block holds 14,574 hold delay cells instead of 42,925 and
+201,741 standard cells instead of 230,600, and the views of both levels
+change with them; the pins, outlines, clocks and the block's port budgets
+are unchanged. The items below are open.
 
 * The IR-drop check feeds the M9 grid from bump positions that the project
   assumed (``scripts/bumps.py``, one bump per rail on a 43.2 um grid);
@@ -203,3 +214,5 @@ The items below are open.
 * The memory has a typical timing view only (section 2).
 * The port budgets were measured per group on the frozen build only;
   on the ECO build sign-off's port check passed them (section 8).
+* The spine's hold-side clock term between the top and the partitions is
+  41.1 ps at FF on the ECO build, against a limit of 42 ps.

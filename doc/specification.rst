@@ -931,8 +931,9 @@ and an instance that no rule takes stops the count.
    flops                         sequential master
    clock buffers and inverters   output on a net of clock type, or named ``clkload<n>`` (the
                                  tree builder's dummy loads, which have no output net)
-   hold delay cells              named ``hold<n>`` (hold repair) or ``eco_shift_hold<n>`` (the
-                                 top's shift-mode hold step)
+   hold delay cells              named ``hold<n>`` (hold repair), ``eco_shift_hold<n>`` (the
+                                 top's shift-mode hold step) or ``eco_moved_hold<n>`` (the top's
+                                 hold step after its port registers' clocks moved)
    port buffers                  named ``input<n>``, ``output<n>`` (``buffer_ports``),
                                  ``scan_out_buffer_<n>`` or ``scan_en_port_buffer``,
                                  ``scan_mode_port_buffer``
@@ -947,13 +948,13 @@ and an instance that no rule takes stops the count.
 15.2 Signed-off sizes
 ---------------------
 
-The counts of run top_15 are listed below, for the partition and the top
-placed and signed off, and for the block of eight partitions and the top.
-Synthesis gave 19,090 partition cells and 12,064 top cells. The top
-database will be rebuilt, and ``make sizes`` gives the counts again from
-the new build.
+The counts of release 1.1 (run clean_7) are listed below, for the
+partition and the top placed and signed off, and for the block of eight
+partitions and the top. Synthesis gave 19,090 partition cells and 12,064
+top cells. Release 1.0 (run clean_6) is given beside them for the
+standard cells and the two classes that changed most.
 
-.. table:: Instances by class (run top_15)
+.. table:: Instances by class (run clean_7)
 
    ============================  =========  ==========  =========  ==========  ==========
    Class                         Partition  Partition   Top        Top         Block
@@ -962,62 +963,85 @@ the new build.
    logic                         14,121     14,121      7,710      7,709       120,677
    flops                         3,566      3,566       4,338      4,338       32,866
    clock gates                   8          8           10         10          74
-   clock buffers and inverters   0          302         0          507         2,923
-   hold delay cells              0          4,872       0          4,290       43,266
+   clock buffers and inverters   0          302         0          862         3,278
+   hold delay cells              0          1,186       0          5,086       14,574
    port buffers                  1,289      1,289       503        503         10,815
-   slew and repair buffers       1,982      2,000       1,342      4,125       20,125
+   slew and repair buffers       1,982      1,996       1,313      3,487       19,455
    ties                          0          0           2          2           2
-   standard cells                20,966     26,158      13,905     21,484      230,748
+   standard cells                20,966     22,468      13,876     21,997      201,741
    memory macros                 4          4           \-         \-          32
    taps                          3,227      3,227       11,051     11,051      36,867
-   fill and decap                0          37,764      0          122,819     424,931
    ============================  =========  ==========  =========  ==========  ==========
 
-Standard cells are all classes but the macros, taps and fill. The
-partition grows by 5,192 cells from placement to sign-off, of which 4,872
-are hold cells and 302 clock-tree cells. The top grows by 7,579 cells. Its
-stages, counted on the intermediate databases of the same run, added the
-cells listed below.
+.. table:: Release 1.0 and release 1.1, signed off
 
-.. table:: Growth of the top after placement (run top_15)
+   ============================  ===============  ===============  ===============
+   Figure                        Partition        Top              Block
+   ============================  ===============  ===============  ===============
+   standard cells, release 1.0   26,158           21,336           230,600
+   standard cells, release 1.1   22,468           21,997           201,741
+   hold delay cells, 1.0         4,872            3,949            42,925
+   hold delay cells, 1.1         1,186            5,086            14,574
+   slew and repair buffers, 1.0  2,000            3,998            19,998
+   slew and repair buffers, 1.1  1,996            3,487            19,455
+   ============================  ===============  ===============  ===============
+
+Standard cells are all classes but the macros, taps and fill. The hold
+cells fell by 28,351 in the block: the partition's port budgets gained a
+hold side taken over every sender (section 12.4), the repair stages read
+their constraints after the wires, the margins follow the measured
+correlation (section 11.2), and the scan chains are ordered by clock leaf.
+The top gained 1,137 hold cells, because boundary delay that a top
+sender still needs is built once at the top rather than in each of the
+eight partitions. The partition grows by 1,502 cells from placement to
+sign-off: 1,186 hold cells, 302 clock-tree cells and 14 repair buffers.
+The top grows by 8,121 cells. Its stages, counted on the intermediate
+databases of the same build, added the cells listed below.
+
+.. table:: Growth of the top after placement (run clean_7)
 
    ==============================  ======  =================================================
    Stage                           Cells   Content
    ==============================  ======  =================================================
-   clock tree and its repair       4,060   474 clock cells, 3,582 hold cells, 4 buffers
-   repair at global route          494     414 hold cells, 81 buffers, one logic cell fewer
-   shift-mode hold                 53      hold cells
-   repair before detailed route    2,963   2,698 slew and setup buffers, 241 hold cells,
-                                           24 clock buffers
-   clock-slew split on the routed  9       clock buffers
-   top
+   clock tree and its repair       4,891   838 clock cells, 4,023 hold cells, 30 buffers
+   repair at global route          568     487 hold cells, 82 buffers, one logic cell fewer
+   shift-mode hold                 65      hold cells
+   repair before detailed route    2,572   2,062 slew and setup buffers, 510 hold cells
+   flavor swaps on the route       0       other masters only
+   clock trims on the extraction   25      24 clock buffers (port and chain registers), one
+                                           hold cell
    ==============================  ======  =================================================
 
-The repair before the detailed route aims at 60% of the 320 ps slew limit.
-Its first round inserted 2,582 buffers in 1,612 nets, and its second and
-third rounds 66 and 47 more. A target by net length (run top_slew_1),
-from 240 ps under 10 um of half perimeter to 140 ps from 100 um after the
-top's own ratio of extracted to estimated slew, removed every pin over the
-limit after the detailed route but added 4,234 buffer cells instead of
-2,727, and is not used. Hold cells are the largest share of the growth at
-both levels, and make up 19% of the block's standard cells.
+The repair before the detailed route aims at 60% of the 320 ps slew limit,
+and its buffers are the largest part of the top's growth after the hold
+cells. Of its 2,062 buffers, 1,628 sit on the spine's command nets: each
+bit leaves its pair register (``SDFHx1``) by ``QN`` through an ``INVx1`` or
+``INVx2`` that drives the spine pins of two partitions 68 to 158 um apart.
+The project's goal of at most 2,650 slew and repair buffers at the top is
+missed (3,487). Three attempts are recorded in the run table: a slew
+target by net length added buffers; sizing the command drivers before the
+pre-route repair, or at placement, cut the buffers to 1,708 and 1,166, but
+left a pin of the clock trunk over the slew limit after the route (the
+trunk net of 416 um has one ``BUFx12``) and moved the partition feed off
+balance, so neither is in the flow.
 
 15.3 Planned sizes
 ------------------
 
 The first plan (22,000 partition instances, 12,000 at the top, 188,000
 for the block) was estimated from the flop counts before the clock tree
-and the hold repair. The plan is corrected to the signed-off figures, as
-listed below.
+and the hold repair, and release 1.0 corrected it to its signed-off
+figures (26,200, 21,500 and 231,000). The plan is corrected again to the
+figures of release 1.1, as listed below.
 
 .. table:: Planned sizes
 
    ====================  ==================  ===================================
-   Item                  Plan                Measured (run top_15)
+   Item                  Plan                Measured (run clean_7)
    ====================  ==================  ===================================
-   partition instances   26,200              26,158 standard cells, 4 macros
-   top instances         21,500              21,484 standard cells, 8 partitions
-   block instances       231,000             230,748 standard cells, 32 macros
+   partition instances   22,500              22,468 standard cells, 4 macros
+   top instances         22,000              21,997 standard cells, 8 partitions
+   block instances       202,000             201,741 standard cells, 32 macros
    SRAM macros           32                  32
    partition outline     127.44 x 127.44 um  127.44 x 127.44 um
    block outline         577.80 x 289.44 um  577.80 x 289.44 um
@@ -1025,7 +1049,8 @@ listed below.
    ====================  ==================  ===================================
 
 Taps and fill are not counted in the plan. Both outlines are locked as
-die-area goals.
+die-area goals, and the partition outline still holds 53.04% of its core
+with the cells that synthesis made, taps and macros, as before.
 
 16. Kit Update
 ==============
@@ -1142,15 +1167,15 @@ decap, taps, memories and partitions, and which equal sign-off's count of
 placed cells.
 
 The ECO's limits at each level are given below for the signed-off
-databases of run top_16, whose partition is that of run top_15.
+databases of release 1.1 (run clean_7).
 
 .. table:: Instance-change limits
 
    ==========  ==================  ==================================
    Level       Logic instances     Changed instances, under 6%
    ==========  ==================  ==================================
-   acl_part    26,158              at most 1,569
-   acl_top     21,339              at most 1,280
+   acl_part    22,468              at most 1,348
+   acl_top     21,997              at most 1,319
    ==========  ==================  ==================================
 
 16.4 Partition ECO

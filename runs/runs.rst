@@ -115,6 +115,27 @@ sign-off's record tolerance of run top_16 (run mirror_1). The kit-update
 ECO was closed on that rebuilt top in run top_eco_3, after runs top_eco_1
 and top_eco_2 on run top_16's.
 
+Release 1.0 is commit 5def612, signed off by its release run clean_6
+(``runs/clean_6_release.rst``) with 42,925 hold delay cells in 230,600
+standard cells. Release 1.1 removed most of them at their causes
+(``runs/hold_diag_1.rst`` classes them). The partition's port budgets
+gained a hold side, derived from every sender and a clock term between
+levels of at most 15 ps that the clock tree check measures; every repair
+stage reads its constraints after the wires, with margins from the
+measured correlation; and the scan chains are ordered by clock leaf after
+the tree (``runs/part_17_hold_budgets.rst``, ``runs/scan_order_1.rst``,
+``runs/top_18_hold_budgets.rst``). The partition was signed off on that
+flow in run part_18 (1,186 hold cells instead of 4,872) and its ECO in
+run part_eco_2 (``runs/part_eco_2.rst``). The top was balanced on a
+fitted clock wire estimate with its partition feed at the centres of its
+loads (``runs/clock_feed_1.rst``, ``runs/top_22_port_skew.rst``), its
+slew stage on the extraction was given clock trims (run top_26,
+``runs/top_25_clock_terms.rst``), and its ECO was redone (run
+top_eco_4). Release 1.1 is commit 2721043, which pins the top's slew and
+final stages at six threads as run top_26 ran them; its release run
+clean_7 (``runs/clean_7_release.rst``) rebuilt those runs from a clean
+checkout.
+
 Top runs
 ========
 
@@ -172,6 +193,7 @@ top_26        acl_top  signed off              +5.3    0       +5.4     0       
 top_eco_4     acl_top  ECO, signed off         +13.6   0       +10.5    -         0     -         40cb061 (43)
 top_slew_2    acl_top  routed, extracted       +30.2   0       +6.1     0         0     -         - (44)
 top_27        acl_top  sign-off failed         -11.0   -11.0   -        0         0     -         - (45)
+clean_7       both     released, signed off    +5.3    0       +5.4     0         0     3,374     2721043 (46)
 ============  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -289,7 +311,12 @@ extraction. (45) run top_26's ``3_2_scan_stitch.odb`` to GDS with
 the spine command drivers sized in the repair after placement, at eight
 threads in a private build folder, not kept; 1,166 slew and repair
 buffers, sign-off stopped after its timing checks (setup -11.0 ps at SS,
-one clock pin at 321.5 ps), and the clock tree check failed.
+one clock pin at 321.5 ps), and the clock tree check failed. (46) ``make release``
+from a clean clone of commit 2721043, the run of release 1.1: all 26
+steps passed, ``SIGNOFF PASS`` with ``--release`` at ``acl_part``,
+``acl_top``, ``acl_part_eco`` and ``acl_top_eco``, every database equal
+to runs part_18, part_eco_2, top_26 and top_eco_4; timing is the frozen
+top's sign-off (``runs/clean_7_release.rst``).
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -308,13 +335,16 @@ clock_feed_1), top_18_hold_budgets.rst (runs top_18 to top_20),
 top_22_port_skew.rst (runs top_22a to top_24),
 top_25_clock_terms.rst (runs top_25, top_26 and top_eco_4),
 top_slew_2.rst (run top_slew_2), top_27_spine_drivers.rst (run
-top_27). Run scan_order_1 has the
+top_27), clean_7_release.rst (run clean_7). Run scan_order_1 has the
 record *Run scan_order_1: scan chains ordered by clock leaf*, and run
 top_gates_1 the record *Run top_gates_1: one delay line for the top's
 clock gate groups*. The picture
 top_16_clock.png shows
 run top_16's clock cells (``make top-clock-picture``), and
-top_24_clock.png and top_26_clock.png those of runs top_24 and top_26. The picture
+top_24_clock.png and top_26_clock.png those of runs top_24 and top_26.
+The pictures top_eco_3.png and top_eco_4.png show the cells that the
+top's ECO added or changed in runs top_eco_3 and top_eco_4 (``make
+top-eco-picture``; run clean_7 drew the second again). The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
 same timing figures up to global route).
 

@@ -136,19 +136,26 @@ build.
 6. Sources of the release table
 ===============================
 
-The survivors, and why each cannot show at the ports, are in
-``runs/bench_1_mutants.rst``; ``make gate-probe`` checks the invariants behind
-that reasoning over every bench run. Sign-off's port check finds the SDC's
-budgets no easier than the specification's and gives no figure per group.
-The budget rows therefore come from ``make port-budgets``, which times each
-port group of the released top on sign-off's parasitics in sign-off's
-session order; its worst slacks equal sign-off's (setup +29.5 ps and hold
-+28.5 ps at SS, setup +276.9 ps and hold +10.5 ps at FF). The loop slack
-comes from ``make epoch-loop`` in the same session, and the drain count from
-the epoch-loop invariant that ``make gate-probe`` binds into every bench run.
+The README's table gives the figures of release run clean_7
+(``runs/clean_7_release.rst``); release 1.0's table, of run clean_6, is
+in ``runs/clean_6_release.rst``. The survivors, and why each cannot show
+at the ports, are in ``runs/bench_1_mutants.rst``; ``make gate-probe``
+checks the invariants behind that reasoning over every bench run.
+Sign-off's port check finds the SDC's budgets no easier than the
+specification's and gives no figure per group. The budget rows therefore
+come from ``make port-budgets``, which times each port group of the
+released top on sign-off's parasitics in sign-off's session order; its
+worst slacks equal sign-off's (setup +5.3 ps and hold +29.0 ps at SS,
+setup +274.7 ps and hold +5.4 ps at FF). The loop slack comes from
+``make epoch-loop`` in the same session, and the drain count from the
+epoch-loop invariant that ``make gate-probe`` binds into every bench run.
 The utilization row holds the cells that synthesis made, the taps and the
 macros to the band that the floorplan's rounding sets on the locked
-outline. The size rows come from ``make sizes`` on the frozen build; the ECO
-adds four cells at the top and none in the partition. The sections above
-and ``runs/hier_checks.rst`` describe these checks and their faults, and
-``runs/clean_6_release.rst`` gives the run.
+outline. The size rows come from ``make sizes`` on the frozen build; the
+ECO adds seven cells in each partition and one at the top. The hold-side
+clock term row comes from ``make clock-tree`` and, on the ECO build, from
+``make eco-checks``, against the limits of the specification's section on
+clock distribution. The standard-cell power of the goals table is
+sign-off's power at workload less its memory and partition share. The
+sections above and ``runs/hier_checks.rst`` describe these checks and
+their faults.

@@ -196,16 +196,15 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.sum
 # top (run top_26) ran this stage and the final one at six threads, so both
 # stay at six whatever NUM_THREADS is
 TOP_LATE_THREADS := 6
-OPENROAD_LATE = openroad -no_init -no_splash -threads $(TOP_LATE_THREADS) -exit
 
 $(TOP_BUILD)/5_4_slew.odb: $(TOP_BUILD)/slew.sum
-	$(OPENROAD_LATE) flow/top/eco_slew.tcl 2>&1 | tee $(TOP_LOGS)/5_4_slew.log
+	$(call openroad_at,$(TOP_LATE_THREADS)) flow/top/eco_slew.tcl 2>&1 | tee $(TOP_LOGS)/5_4_slew.log
 
 # ----------------------------------------------------------------------------
 # Final views and GDS
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.sum
-	$(OPENROAD_LATE) flow/top/final.tcl 2>&1 | tee $(TOP_LOGS)/6_1_final.log
+	$(call openroad_at,$(TOP_LATE_THREADS)) flow/top/final.tcl 2>&1 | tee $(TOP_LOGS)/6_1_final.log
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 

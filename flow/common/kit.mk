@@ -27,6 +27,8 @@ HELP_TARGETS += kit
 update_sum = mkdir -p $(@D); sha1sum $(1) > $@.tmp; \
              if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
-# Tools with pinned threads and a log per stage
-OPENROAD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+# Tools with pinned threads and a log per stage; openroad_at gives a stage
+# whose thread count is fixed apart from NUM_THREADS
+openroad_at = openroad -no_init -no_splash -threads $(1) -exit
+OPENROAD = $(call openroad_at,$(NUM_THREADS))
 YOSYS    = yosys -q

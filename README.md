@@ -61,7 +61,7 @@ clock leaf. The path classes behind the cells are in
 
 ### Goals of release 1.1
 
-| Figure (signed off, frozen build)                   | Goal               | Release 1.0 (run clean_6) | Release 1.1 (run clean_7) |
+| Figure (signed off, frozen build)                   | Goal               | Release 1.0 (run clean_6, 5def612) | Release 1.1 (run clean_7, 2721043) |
 |-----------------------------------------------------|--------------------|---------------------------|---------------------------|
 | Hold delay cells, block (8 partitions and the top)  | at most 16,000     | 42,925                    | **14,574** (1,186 a partition, 5,086 top) |
 | Slew and repair buffers, top                        | at most 2,650      | 3,998                     | **3,487, missed** (below) |
@@ -94,7 +94,7 @@ with extracted parasitics and the memory's typical-only view derated by
 wire capacitance. "same RTL" marks a figure of the RTL and bench, which the
 ECO does not change.
 
-| Target                                   | Limit               | Frozen build (installed kit)                | ECO build (updated kit)                      | Measured by                        |
+| Target                                   | Limit               | Frozen build (installed kit)                | ECO build (updated kit)                      | Run clean_7 (2721043), measured by |
 |------------------------------------------|---------------------|---------------------------------------------|----------------------------------------------|------------------------------------|
 | Setup at SS, partition (909 ps)          | WNS >= 0            | +5.56 ps                                    | +6.49 ps                                     | sign-off                           |
 | Hold at FF, partition                    | >= 0                | +0.25 ps                                    | +0.98 ps                                     | sign-off                           |

@@ -44,8 +44,9 @@ SIGNOFF PASS acl_top_eco: 32 passed; not applicable: antenna, rebuilt
 Every database of the run equals those of runs part_18, part_eco_2,
 top_26 and top_eco_4 byte for byte (the top's `6_final.odb`
 `9bf6183606f5`, its ECO's `4_final.odb` `ddfeebd62094`). Later commits
-change only run records, documents and the summary lines that the
-release script prints.
+change only run records, documents, the summary lines that the release
+script prints, and the way the make files write the openroad command
+line (`make -n` prints the same commands).
 
 The frozen build is the design on the installed kit, the ECO build the
 same design closed by ECO on the updated kit (specification section 16).

@@ -84,6 +84,9 @@ module acl_hub
   logic         gate_enable;
 
   logic         op_write;
+  logic         op_void;
+  logic         cmd_void;
+  logic         reset_met;
   logic [15:0]  op_addr;
   logic [31:0]  op_wdata;
   logic [31:0]  read_value;
@@ -197,11 +200,25 @@ module acl_hub
   assign cmd_spine   = (op_wdata[2:0] != OP_NOP) && (op_wdata[2:0] <= OP_RETIRE);
   assign cmd_allowed = !((cmd_op == OP_RETIRE) && commit_busy);
 
+  // A commit, WRITE or RETIRE that met a core reset is acknowledged without
+  // effect, since on the reset state it would free or corrupt the next tree
+  assign cmd_void    = op_void && ((op_wdata[2:0] == OP_WRITE) || (op_wdata[2:0] == OP_RETIRE));
+
+  // The core reset leaves the handshake to the request. An answered access
+  // keeps its acknowledge and read data until the request falls, and one
+  // still unanswered is marked for the rule above.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      reg_state      <= REG_IDLE;
-      ack_level      <= 1'b0;
-      ack_rdata      <= 32'd0;
+      reset_met      <= req_sync && !ack_level;
+      if (ack_level && req_sync) begin
+        reg_state    <= REG_ACK;
+      end else begin
+        reg_state    <= REG_IDLE;
+      end
+      if (!req_sync) begin
+        ack_level    <= 1'b0;
+        ack_rdata    <= 32'd0;
+      end
       commit_request <= 1'b0;
       ecc_flip       <= 16'd0;
       node_data      <= 240'd0;
@@ -212,6 +229,7 @@ module acl_hub
       case (reg_state)
 
         REG_IDLE: begin
+          reset_met <= 1'b0;
           if (req_sync)
             reg_state <= REG_DECODE;
         end
@@ -222,10 +240,10 @@ module acl_hub
 
         REG_EXEC: begin
           ack_rdata <= op_write ? 32'd0 : read_value;
-          if (op_write && select_commit) begin
+          if (op_write && select_commit && !op_void) begin
             commit_request <= 1'b1;
             reg_state      <= REG_COMMIT;
-          end else if (op_write && select_command && cmd_spine) begin
+          end else if (op_write && select_command && cmd_spine && !cmd_void) begin
             reg_state <= REG_HOLD;
           end else begin
             ack_level <= 1'b1;
@@ -289,6 +307,7 @@ module acl_hub
   // Held request taken into the core while it is qualified by the request
   always_ff @(posedge gated_clk) begin
     if ((reg_state == REG_IDLE) && req_sync) begin
+      op_void  <= reset_met;
       op_write <= held_write;
       op_addr  <= held_addr;
       op_wdata <= held_wdata;

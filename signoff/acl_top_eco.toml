@@ -100,7 +100,7 @@ reason = "held in reg_clk flops from the request until the acknowledge, read by 
 [[crossing]]
 scheme = "qualified"
 from   = ["ack_rdata"]
-reason = "read data held in the core until the request falls, captured on reg_clk when the synchronized acknowledge rises"
+reason = "read data loaded with the acknowledge and held in the core until the request falls, through a core reset too, captured on reg_clk when the synchronized acknowledge rises"
 
 # ----------------------------------------------------------------------------
 # Frozen layout

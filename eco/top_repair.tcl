@@ -187,13 +187,13 @@ proc size_for_slew {margin} {
 # setup arcs were about 27 ps kinder than flat timing across both levels
 # (run top_14). Sizing follows only where swaps fall short, and buffering
 # only where sizing does.
-# Hold is repaired to the frozen flow's own margin (15 ps, the level's
-# settings), which the guard margin of the setup swaps does not need. The
-# partition views' hold arcs are kinder than flat timing across both
-# levels: in run top_eco_2 a key input block output into level 0 had
-# 12.95 ps of hold slack with the views at FF and 0.55 ps flat, which the
-# flat check judges.
-set hold_repair_margin $hold_margin
+# Hold is repaired to 15 ps on the views, which the guard margin of the
+# setup swaps does not need. The partition views' hold arcs are kinder than
+# flat timing across both levels: in run top_eco_2 a key input block output
+# into level 0 had 12.95 ps of hold slack with the views at FF and 0.55 ps
+# flat, so 15 ps on the views leaves about 2.6 ps flat, which the flat
+# check judges.
+set hold_repair_margin 15.0
 set setup_margin 5.0
 set hold_margin  3.0
 set boundary_margin [expr {$setup_margin + 30.0}]

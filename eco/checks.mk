@@ -29,11 +29,11 @@ ECO_CHECK_VARS = \
   IDLE_POWER_LIB_DIR=$(ECO_CHECK_LIB) IDLE_POWER_RC_DIR=$(KIT_UPDATE) IDLE_POWER_VIEWS=$(ECO_CHECK_VIEWS) \
   SCAN_PART_DB=$(ECO_CHECK_PART_ODB) SCAN_TOP_DB=$(ECO_CHECK_TOP_ODB) SCAN_OUT=$(ECO_CHECK_DIR)/scan \
   SCAN_PART_CHAINS=$(ECO_CHECK_PART_CHAINS) SCAN_TOP_CHAINS=$(ECO_CHECK_TOP_CHAINS) SCAN_LIB_DIR=$(ECO_CHECK_LIB) \
-  FOUR_STATE_OUT=$(ECO_CHECK_DIR)/four_state
+  FOUR_STATE_OUT=$(ECO_CHECK_DIR)/four_state HIER_PART_VIEWS=$(ECO_CHECK_VIEWS) TOP_STA_OUT=$(ECO_CHECK_DIR)/top_sta
 
 # The ECO does not change the RTL, so the four-state run repeats the frozen
 # one. It is run anyway to keep the set whole.
-ECO_CHECK_LIST := four-state flat-timing clock-tree ir-total level-targets idle-power scan-shift
+ECO_CHECK_LIST := four-state flat-timing clock-tree ir-total level-targets idle-power scan-shift port-budgets
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -47,7 +47,7 @@ eco-checks:
 	for check in $(ECO_CHECK_LIST); do \
 	  start=$$SECONDS; \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(ECO_CHECK_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  verdict=$$(grep -E ' (PASS|FAIL)' $(ECO_CHECK_DIR)/$$check.log | tail -n 1); \
+	  verdict=$$(grep -E ' (PASS|FAIL|DONE)' $(ECO_CHECK_DIR)/$$check.log | tail -n 1); \
 	  printf '%-15s %s (%d s)\n' $$check "$${verdict:-no verdict, see $(ECO_CHECK_DIR)/$$check.log}" $$((SECONDS - start)); \
 	done; \
 	echo "$(words $(ECO_CHECK_LIST)) checks, failed:$${failed:- none}"; \

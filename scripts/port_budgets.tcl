@@ -89,5 +89,18 @@ foreach {group direction budget patterns} $port_groups {
     }
   }
 }
+# ----------------------------------------------------------------------------
+# Budget reference of each clock
+# ----------------------------------------------------------------------------
+# The budgets count from the mean clock arrival at the top's registers,
+# which the SDC measured when it was read
+foreach clock {clk reg_clk} {
+  set mean [mean_clock_arrival $clock]
+  if {$mean <= 0.0} {
+    emit missing $clock "no clock arrival at the registers"
+    continue
+  }
+  emit arrival $clock [format %.1f $mean]
+}
 emit end
 close $result

@@ -12,7 +12,7 @@ fi
 task=$1
 corner=$2
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/top_sta
+build=$(cd "$root" && realpath -m "${TOP_STA_OUT:-build/top_sta}")
 mkdir -p "$build"
 
 fail() {
@@ -27,13 +27,17 @@ fail() {
 view=$5/acl_part_$(case $corner in SS) echo slow ;; FF) echo fast ;; *) echo typical ;; esac).lib
 [ -f "$view" ] || fail "no partition view $view"
 
-# Kit Liberty as the flat timing reads it, the clock gates' arcs made plain
+# Kit Liberty as the flat timing reads it, the clock gates' arcs made plain.
+# The ECO build names the updated kit and a folder of its own.
+hier_build=$(cd "$root" && realpath -m "${HIER_BUILD:-build/hier}")
+lib_dir=$(cd "$root" && { [ -z "${HIER_LIB_DIR:-}" ] || realpath -m "$HIER_LIB_DIR"; })
 kit=$(cd "$root/scripts" && python3 -c "
 import sys
 from pathlib import Path
 from hier_sta import KIT, kit_libs, Failure
 try:
-    print(' '.join(str(lib) for lib in kit_libs('$corner', Path('$root/build/hier'), KIT)))
+    folder = Path('$lib_dir') if '$lib_dir' else KIT
+    print(' '.join(str(lib) for lib in kit_libs('$corner', Path('$hier_build'), folder)))
 except Failure as problem:
     sys.exit(str(problem))
 ") || fail "kit Liberty for $corner"
@@ -75,7 +79,7 @@ for line in open(sys.argv[2]):
 PYTHON
 
 # The task's rows; a named path or port group without a path fails
-grep -P '^(path|port)\t' "$result" | cut -f2- | column -t -s $'\t'
+grep -P '^(path|port|arrival)\t' "$result" | cut -f2- | column -t -s $'\t'
 if grep -q '^mismatch' "$result"; then
   grep '^mismatch' "$result" | cut -f2- | sed 's/^/mismatch: /'
   fail "$task: a figure differs from sign-off's endpoint table"

@@ -14,6 +14,11 @@ flags=()
 if [ "$release" = 1 ]; then
   flags=(--release)
 fi
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs, after a change
+# that moves the figures
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  flags+=(--record)
+fi
 out=build/signoff_all
 mkdir -p "$out"
 passed=0

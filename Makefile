@@ -27,12 +27,27 @@ include flow/part/part.mk
 # ----------------------------------------------------------------------------
 # Protocol models and checks outside the flow
 # ----------------------------------------------------------------------------
-.PHONY: model four-state floorplan-check floorplan-check-fault ci signoff
+.PHONY: model four-state reset-access reset-access-fault floorplan-check floorplan-check-fault ci signoff
 model:
 	bash model/murphi/run.sh
 
 four-state:
 	scripts/four_state.sh
+
+# Core reset swept across register accesses. The fault run takes the hub
+# without its reset rule, on which every test must fail by its own verdict.
+reset-access:
+	scripts/reset_access.sh
+
+reset-access-fault:
+	rm -rf build/faults/reset_access_rtl
+	mkdir -p build/faults
+	cp -r rtl build/faults/reset_access_rtl
+	patch -s -d build/faults/reset_access_rtl -p2 < tests/faults/hub_reset_repeat.patch
+	RESET_ACCESS_OUT=build/faults/reset_access scripts/reset_access.sh build/faults/reset_access_rtl \
+	  > build/faults/reset_access.txt 2>&1 || true
+	tail -n 7 build/faults/reset_access.txt
+	test $$(grep -cE '^(alloc|retire|write|commit|read_id): FAIL \([0-9]+ s\)' build/faults/reset_access.txt) -eq 5
 
 floorplan-check: $(PART_BUILD)/3_place.odb
 	scripts/check_floorplan.sh $(PART_BUILD)/3_place.odb
@@ -60,4 +75,4 @@ signoff:
 release:
 	SIGNOFF_RELEASE=1 scripts/signoff_all.sh
 
-HELP_TARGETS += model four-state floorplan-check floorplan-check-fault ci signoff release
+HELP_TARGETS += model four-state reset-access reset-access-fault floorplan-check floorplan-check-fault ci signoff release

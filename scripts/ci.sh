@@ -36,6 +36,8 @@ step top_function   signoff run signoff/acl_top.toml  -j "$threads" --only lock,
 
 # Own simulations and kit checks
 step four_state     scripts/four_state.sh
+step reset_access   make reset-access
+step reset_fault    make reset-access-fault
 step gate_probe     make gate-probe
 step kit_update     make kit-update-check
 

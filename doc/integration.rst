@@ -85,8 +85,10 @@ The ``reg_*`` ports are timed against ``reg_clk`` at the block pin. Where the
 chip divides ``reg_clk`` from another clock, it must bring that divided clock,
 or its phase, to the ``reg_clk`` pin and time the register port against it.
 The two clocks are asynchronous in the block's constraints, and the only
-crossings are the synchronized request and acknowledge. The chip may
-assert either reset alone. ``scan_mode`` high makes both reset pins drive
+crossings are the synchronized request and acknowledge. Either clock may
+run slower than the period given, and ``reg_clk`` may stop while
+``reg_req`` and ``reg_ack`` are low. The chip may assert either reset
+alone. ``scan_mode`` high makes both reset pins drive
 the resets directly, and it must be low in functional operation.
 
 4. Port Timing Budgets

@@ -16,6 +16,7 @@ specification.
 ====================
 
 The block has two clock domains. They are asynchronous to each other.
+Either clock may run slower than the period given.
 
 .. table:: Clocks and resets
 
@@ -28,13 +29,25 @@ The block has two clock domains. They are asynchronous to each other.
    ``reg_rst_n``   in     register-port reset, active low, sampled on ``reg_clk``
    ==============  =====  ===========================================================
 
-Each reset pin is sampled by a two-flop synchronizer in its own domain.
-``reg_rst_n`` therefore takes effect at the second rising edge of
-``reg_clk`` after the pin falls. The core reset passes one more register in
-each region of the top, so ``rst_n`` takes effect at the third rising edge
-of ``clk`` after the pin falls. Each reset ends likewise after its pin
-rises. With ``scan_mode`` high both pins act at the next edge. All flops
-use synchronous reset. The minimum lengths below are binding on the user.
+Each reset pin is sampled by a two-flop synchronizer in its own domain,
+and the core reset passes one more register in each region of the top. All
+flops use synchronous reset. The edges at which the ports show each reset
+are listed below, counted as rising edges of the reset's own clock after
+the pin changes. With ``scan_mode`` high both pins act at the next edge.
+
+.. table:: Reset edges at the ports
+
+   ==============  ========================================  ========================================
+   Reset           Pin falls                                 Pin rises
+   ==============  ========================================  ========================================
+   ``reg_rst_n``   ``reg_ack`` and ``reg_rdata`` cleared at  first request taken at the third edge
+                   the third edge
+   ``rst_n``       ``key_ready`` low from the third edge,    ``key_ready`` high from the third edge,
+                   ``res_valid`` cleared at the fourth       first key accepted at the fourth
+   ==============  ========================================  ========================================
+
+A result due in the cycle after the third ``clk`` edge therefore still
+leaves. The minimum lengths below are binding on the user.
 
 .. table:: Minimum reset lengths
 
@@ -45,8 +58,8 @@ use synchronous reset. The minimum lengths below are binding on the user.
                                                 reset stage (1),
                                                 root-gate enable register and gate (2), spine
                                                 and pair stages (3), margin
-   ``reg_rst_n``   32 ``reg_clk`` cycles        synchronizers on both sides (2 + 2), and the
-                                                longest core operation (about 100 ``clk``
+   ``reg_rst_n``   32 ``reg_clk`` cycles and    synchronizers on both sides (2 + 2), and the
+                   at least 140 ``clk`` cycles  longest core operation (about 100 ``clk``
                                                 cycles, a commit behind a drain and fold) with
                                                 the return of request and acknowledge
    ==============  ===========================  =================================================
@@ -71,12 +84,38 @@ never answer a new request.
   the first commit.
 * Every level's free bitmap is set to all free and its retired bitmap is
   cleared. The node memories keep their contents.
-* The register file returns to its reset values. A register request that
-  is pending is not acknowledged while the core is in reset. If the
-  request is still high after the core reset ends, it is executed then,
-  from the start.
-* The ``reg_clk`` side is not reset, and ``reg_ack`` keeps its level until
-  the core answers.
+* The register file returns to its reset values. The core acknowledges no
+  request while it is in reset. A register access that meets the reset
+  ends as the table below gives.
+* The ``reg_clk`` side is not reset. ``reg_ack`` keeps its level and falls
+  only after ``reg_req`` has fallen, as in any access.
+
+An access meets the reset when its request is high at some edge of the
+reset. The outcomes are listed below.
+
+.. table:: Register access that meets a core reset
+
+   ====================================  ==============================================
+   Access                                Outcome
+   ====================================  ==============================================
+   acknowledged by the core before the   not executed again; ``reg_ack`` and
+   reset takes effect                    ``reg_rdata`` keep the answer until
+                                         ``reg_req`` falls
+   read, not yet acknowledged            acknowledged after the reset with the value
+                                         after the reset
+   write to ECC_FLIP or WDATA0-7,        executed from the start after the reset, on
+   COMMAND READ or ALLOC, not yet        the reset state
+   acknowledged
+   COMMIT, COMMAND WRITE or RETIRE,      acknowledged after the reset without effect
+   not yet acknowledged
+   ====================================  ==============================================
+
+A WRITE that meets the reset may have written its node before the reset
+took effect. The node then holds either its old content or the data given,
+encoded with the epoch live at that time, and a READ tells which. A request
+that rises less than one ``reg_clk`` period and three ``clk`` periods
+before ``rst_n`` rises can reach the core after the reset has ended, and is
+then an access of its own.
 
 2.2 Register-port reset alone
 -----------------------------
@@ -85,6 +124,7 @@ never answer a new request.
 ``reg_rdata`` zero) and disturbs no lookup. An access in progress is
 abandoned from the port's view. The core completes it if it had already
 started it. The held address, data and direction flops are not reset.
+``reg_req`` must be low while ``reg_rst_n`` is low.
 
 3. Key input
 ============
@@ -128,8 +168,8 @@ cases:
 * no live root (before the first commit, and after a core reset);
 * an uncorrectable ECC error in either half of a node that the key read;
 * the key read a node whose free bit is set in that level;
-* a node whose ``split`` is greater than ``NUM_BOUNDS``, or whose
-  ``field_a`` or ``field_b`` is greater than 19;
+* a node that is not a leaf, whose ``split`` is greater than
+  ``NUM_BOUNDS``, or whose ``field_a`` or ``field_b`` is greater than 19;
 * level 7 was passed without reaching a leaf.
 
 After the first error the remaining levels pass the key on without a
@@ -235,7 +275,9 @@ The handshake has four phases. The user raises ``reg_req`` with
 ``reg_ack`` after it. The user raises the next request only after it has
 seen ``reg_ack`` low. ``reg_rdata`` is zero except while ``reg_ack`` is
 high after a read. Writes to unmapped or read-only addresses are
-acknowledged and ignored, and reads of unmapped addresses return zero.
+acknowledged and ignored. Reads of write-only registers, of unmapped
+addresses and of bits outside the listed fields return zero, and writes to
+those bits are ignored.
 
 6.1 Register map
 ----------------
@@ -256,7 +298,8 @@ The registers are listed below. Reset values are those after ``rst_n``.
    0x0003         COMMAND     WO       -           [2:0] operation, [5:3] level,
                                                    [14:6] node address, [17:15] size
    0x0004         ALLOC       RO       0           [8:0] block base of the last ALLOC,
-                                                   [31] last ALLOC failed
+                                                   [31] last ALLOC failed; [8:0] is 0
+                                                   when [31] is set
    0x0005         CORRECTED   RO       0           corrected single-bit errors, all levels,
                                                    saturating at 0xFFFFFFFF
    0x0006         ECC_FLIP    RW       0           [7:0] XOR into half 0 check bits
@@ -266,7 +309,9 @@ The registers are listed below. Reset values are those after ``rst_n``.
                                                    [15:0]; [31:16] ignored)
    0x0018-0x001F  RDATA0-7    RO       0           raw node word of the last node read:
                                                    half 0 ``w`` in RDATA0 to RDATA3,
-                                                   half 1 in RDATA4 to RDATA7
+                                                   half 1 in RDATA4 to RDATA7; RDATA\ *n*
+                                                   holds ``w[32k+31:32k]`` of its half,
+                                                   *k* = *n* mod 4
    =============  ==========  =======  ==========  =========================================
 
 6.2 Commands
@@ -274,7 +319,8 @@ The registers are listed below. Reset values are those after ``rst_n``.
 
 A write to COMMAND starts one operation on one level. The access is
 acknowledged when the operation has completed in that level, so a later
-access always sees its effect. Only one operation is outstanding.
+access always sees its effect, unless a core reset met the access
+(section 2.1). Only one operation is outstanding.
 
 .. table:: Command operations
 
@@ -290,7 +336,8 @@ access always sees its effect. Only one operation is outstanding.
                     clears their free bits and returns its base in ALLOC; with none,
                     sets ALLOC[31] and changes nothing
    4     RETIRE     sets the retired bits of the aligned block of 2^size nodes that
-                    contains the address; withheld while a commit is busy
+                    contains the address; names allocated nodes only; withheld while a
+                    commit is busy
    0, 5  (none)     no operation
    6, 7
    ====  =========  ==================================================================
@@ -335,11 +382,16 @@ The outcomes where requests meet on one resource are listed below.
                                         dropped if the request falls first
    WRITE, READ, ALLOC while commit      executed at once
    busy
-   register access during a core        not acknowledged during the reset; executed
-   reset                                from the start after it, if still requested
+   register access during a core        not acknowledged during the reset; COMMIT,
+   reset                                WRITE and RETIRE without effect after it,
+                                        other accesses executed after it on the reset
+                                        state; an access acknowledged before the reset
+                                        is not executed again (section 2.1)
    ``reg_rst_n`` during a handshake     the port returns to idle; the core finishes an
                                         operation already started; see section 2
    READ of a node being written         cannot meet, since one operation is outstanding
+   ALLOC or FOLD and a key read of one  order free
+   node
    key read and node write of one node  ordered by the memory slot: a key that reads
                                         before the write slot sees the old node
    ===================================  ==================================================

@@ -171,9 +171,10 @@ The COMMIT access is acknowledged after the swap.
 The old epoch has drained at the edge at which its last result retires
 (``drain_count`` goes from 1 to 0). At that edge ``draining`` falls and the
 FOLD request rises. The hub sends FOLD to all levels ahead of any waiting
-node operation. ``commit_busy`` falls a fixed number of cycles after FOLD
-leaves the hub, never before the edge at which the farthest level applies
-it (section 5.2). Two epochs at most are in flight, because a COMMIT is
+node operation. With no command on the spine, FOLD is in the hub command
+register three or four cycles after the drain edge. ``commit_busy`` falls a
+fixed number of cycles after FOLD leaves the hub, never before the edge at
+which the farthest level applies it (section 5.2). Two epochs at most are in flight, because a COMMIT is
 executed only with ``commit_busy`` low.
 
 4.4 Withheld requests
@@ -271,7 +272,8 @@ which is the bubble or an earlier gap in the key stream.
 
 The error cases are listed in section 4 of the interface document. The EC
 stage flags an uncorrectable error in either half, a set free bit at the
-node address, a ``split`` above ``NUM_BOUNDS`` and a field index above 19.
+node address, and in a node that is not a leaf a ``split`` above
+``NUM_BOUNDS`` and a field index above 19.
 The CN stage sets ``out_error`` and ``out_done`` with ``out_rule`` zero, and
 the later levels pass the key without a memory read. The result register
 sets ``res_error`` when ``error`` is set or ``done`` is still low after
@@ -342,9 +344,19 @@ resets to 1, so gated flops see edges for the whole reset. Keys in flight
 are discarded without a result. The epoch unit returns to no live root,
 epoch 0 and zero counts, the bitmaps to all free and nothing retired, and
 the register file to its reset values. The node memories keep their
-contents. The hub does not take or acknowledge a register request while it
-is in reset, and executes a request that is still high afterwards from the
-start. The ``reg_clk`` side is not reset and keeps ``reg_ack`` at its level.
+contents. The ``reg_clk`` side is not reset and keeps ``reg_ack`` at its
+level.
+
+The hub takes and acknowledges no request while it is in reset. Its
+acknowledge level and read data are cleared only while the synchronized
+request is low, so an access that it answered before the reset keeps its
+answer, and the hub leaves reset waiting for the request to fall. A request
+that is high and unanswered at the last edge of the reset is marked, and
+the hub executes it afterwards from the start. A marked COMMIT, WRITE or
+RETIRE is acknowledged without effect instead. On the reset state a commit
+would make live a tree whose nodes are all free, a RETIRE would set retired
+bits on free nodes that the next FOLD would free under the next tree, and a
+WRITE would encode the cleared WDATA registers.
 
 8.2 Register-port reset alone
 -----------------------------
@@ -805,7 +817,9 @@ The following were decided while writing the models.
   retiring.
 * A port reset is tried in the message model only during a node write,
   which software can repeat without harm. Software recovers the other
-  operations by reading STATUS and ALLOC.
+  operations by reading STATUS and ALLOC. An abandoned ALLOC whose base
+  equals the earlier value of ALLOC cannot be told from one that did not
+  run.
 * A swap with no key of the old epoch in flight requests FOLD at once, and
   ``draining`` does not rise.
 
@@ -1283,12 +1297,14 @@ partition's in five ways.
   period) of the clock's mean arrival. The raised capacitance slows the
   long branches more than theirs, so one ``BUFx2`` is placed ahead of the
   root of their clock gate's tree, which delays the whole group.
-* Hold is repaired to the frozen top flow's own margin, 15 ps at every
-  corner, by slower flavors first and delay cells only where those fall
-  short. The partition views' hold arcs are kinder than flat timing across
-  both levels: in run top_eco_2, repaired to 3 ps, a key input block
-  output into level 0 had 12.95 ps of hold slack with the views at FF and
-  0.55 ps flat.
+* Hold is repaired to 15 ps at every corner, by slower flavors first and
+  delay cells only where those fall short. The partition views' hold arcs
+  are kinder than flat timing across both levels: in run top_eco_2,
+  repaired to 3 ps, a key input block output into level 0 had 12.95 ps of
+  hold slack with the views at FF and 0.55 ps flat. A path repaired to
+  15 ps on the views therefore keeps about 2.6 ps flat. The frozen top
+  flow's own margin, 10 ps (section 11.2), serves its global-route
+  correlation and is not used here.
 * A pin still over the slew or capacitance limit after repair stops the
   stage.
 

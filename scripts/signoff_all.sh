@@ -14,10 +14,15 @@ flags=()
 if [ "$release" = 1 ]; then
   flags=(--release)
 fi
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs, after a change
-# that moves the figures
+# SIGNOFF_RECORD=1 (make signoff only) renews runs/signoff.csv from these
+# runs, after a change that moves the figures. Sign-off refuses to record in
+# a release run, which compares with the record instead.
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  flags+=(--record)
+  if [ "$release" = 1 ]; then
+    echo "a release run compares with runs/signoff.csv and cannot record it"
+    exit 1
+  fi
+  flags=(--record)
 fi
 out=build/signoff_all
 mkdir -p "$out"

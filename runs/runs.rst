@@ -194,6 +194,8 @@ top_eco_4     acl_top  ECO, signed off         +13.6   0       +10.5    -       
 top_slew_2    acl_top  routed, extracted       +30.2   0       +6.1     0         0     -         - (44)
 top_27        acl_top  sign-off failed         -11.0   -11.0   -        0         0     -         - (45)
 clean_7       both     released, signed off    +5.3    0       +5.4     0         0     3,374     2721043 (46)
+core_reset_1  both     routing, stopped        -24.2   -27.9   +9.4     964       -     -         2eba7b8 (47)
+r11_grt_1     acl_top  global route            +14.1   0       +8.7     0         -     -         2721043 (48)
 ============  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -317,6 +319,14 @@ steps passed, ``SIGNOFF PASS`` with ``--release`` at ``acl_part``,
 ``acl_top``, ``acl_part_eco`` and ``acl_top_eco``, every database equal
 to runs part_18, part_eco_2, top_26 and top_eco_4; timing is the frozen
 top's sign-off (``runs/clean_7_release.rst``).
+(47) both levels on the mended hub from an empty build folder: the
+partition signed off in both configurations with ``--record`` and with
+the release bars, every figure equal to runs part_18 and part_eco_2; the
+top's global routes overflowed at the west edge and its detailed route
+still had 10,451 markers after the sixth pass, so it was stopped; timing
+and hold are the last pre-route round's (``runs/core_reset_1.rst``).
+(48) commit 2721043 built on the same machine to the global route for
+comparison, with no overflow; timing after the global route's repair.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -335,7 +345,8 @@ clock_feed_1), top_18_hold_budgets.rst (runs top_18 to top_20),
 top_22_port_skew.rst (runs top_22a to top_24),
 top_25_clock_terms.rst (runs top_25, top_26 and top_eco_4),
 top_slew_2.rst (run top_slew_2), top_27_spine_drivers.rst (run
-top_27), clean_7_release.rst (run clean_7). Run scan_order_1 has the
+top_27), clean_7_release.rst (run clean_7), core_reset_1.rst (runs
+core_reset_1 and r11_grt_1). Run scan_order_1 has the
 record *Run scan_order_1: scan chains ordered by clock leaf*, and run
 top_gates_1 the record *Run top_gates_1: one delay line for the top's
 clock gate groups*. The picture
@@ -346,7 +357,8 @@ The pictures top_eco_3.png and top_eco_4.png show the cells that the
 top's ECO added or changed in runs top_eco_3 and top_eco_4 (``make
 top-eco-picture``; run clean_7 drew the second again). The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
-same timing figures up to global route).
+same timing figures up to global route). The picture core_reset_1_pre.png shows
+run core_reset_1's top at the pre-route stage.
 
 Top flow checks
 ===============

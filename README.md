@@ -23,6 +23,44 @@ channel between levels 5 and 6. The placed top is in `runs/top_place.png`,
 its clock cells in `runs/top_26_clock.png`, and the placed partition in
 `runs/part_place.png`.
 
+## Since release 1.1
+
+The RTL changed once after release 1.1, at commit 93295e8, to mend a core
+reset that meets a register access. Before it, a core reset (`rst_n`
+alone) cleared the hub's acknowledge and read data while the `reg_clk`
+side still held the request, and the hub then executed the access again on
+the reset state. An answered access ran twice, a pending RETIRE freed a
+block under the next tree, a pending WRITE wrote zero data, and a read
+could be captured as zero. The hub now keeps the acknowledge and read data
+of an answered access through the reset, and acknowledges a COMMIT, WRITE
+or RETIRE that met the reset without effect (interface document, section
+2.1). `make reset-access` sweeps a core reset of minimum length over every
+`clk` cycle of an ALLOC, RETIRE, WRITE, COMMIT and read of ID, and passes.
+`make reset-access-fault` runs the same bench on the hub before the mend,
+where all five tests fail (`runs/core_reset_1.rst`). Both are CI steps.
+The top's kit-update ECO now repairs hold to 15 ps, a margin of its own
+(specification section 16.5).
+
+Run core_reset_1 rebuilt both levels on the mended RTL from an empty build
+folder (commit 2eba7b8 for every layout input; later commits change none).
+
+- The partition's RTL did not change. It was signed off again in both
+  configurations, first with `--record` and then with the release bars
+  (`SIGNOFF PASS acl_part: 30 passed`, `SIGNOFF PASS acl_part_eco: 31
+  passed`), with every figure equal to release 1.1's.
+- The top is **not signed off** on the mended RTL. Its global route left an
+  overflow of 964, all at the west edge where the 320 `key_data` pins enter
+  on M6 within 30 um, and its detailed route was not converging (10,451
+  markers after its sixth pass, against 2,841 after the second in run
+  top_14), so it was stopped. The first hold repair on the global route
+  added 993 buffers, mostly on the key input paths there, against 226
+  when release 1.1's RTL was built on the same machine to the global
+  route (run r11_grt_1, no overflow). The top's ECO, the sign-off of both top configurations
+  and the own checks that read them have not run on the mended RTL.
+
+The signed-off top, its figures below and the hand-off views are
+therefore still those of release 1.1, built from the RTL before the mend.
+
 ## Release 1.1
 
 **Release 1.1 is commit 2721043**; release 1.0 (commit 5def612) is the
@@ -43,10 +81,11 @@ SIGNOFF PASS acl_top_eco: 32 passed; not applicable: antenna, rebuilt
 
 Every database of the run equals those of runs part_18, part_eco_2,
 top_26 and top_eco_4 byte for byte (the top's `6_final.odb`
-`9bf6183606f5`, its ECO's `4_final.odb` `ddfeebd62094`). Later commits
-change only run records, documents, the summary lines that the release
-script prints, and the way the make files write the openroad command
-line (`make -n` prints the same commands).
+`9bf6183606f5`, its ECO's `4_final.odb` `ddfeebd62094`). The commits
+after it up to 1e10e84 change only run records, documents, the summary
+lines that the release script prints, and the way the make files write
+the openroad command line (`make -n` prints the same commands). Commit
+93295e8 and later ones change the RTL and the flow (above).
 
 The frozen build is the design on the installed kit, the ECO build the
 same design closed by ECO on the updated kit (specification section 16).
@@ -144,8 +183,12 @@ size rows are described in `runs/targets.rst`, and the run in
 ## Closed and open
 
 **Closed.**
-- Both levels of both builds are signed off at every corner in both
-  modes with the release bars (`SIGNOFF PASS`, above).
+- Both levels of both builds of release 1.1 are signed off at every
+  corner in both modes with the release bars (`SIGNOFF PASS`, above), and
+  the partition's two configurations again on the mended RTL (run
+  core_reset_1).
+- A core reset that meets a register access no longer repeats it or
+  corrupts the core's state (`make reset-access`, above).
 - The kit-update ECO changed 202 of 22,468 partition instances (0.899%:
   195 flavor swaps, 7 drive buffers) and 30 of 21,997 top instances
   (0.136%), against a limit of under 6%, and left no withdrawn cell;
@@ -178,9 +221,17 @@ size rows are described in `runs/targets.rst`, and the run in
   not stated.
 - The node memory has a typical timing view only, so every timing figure
   carries a 10% derate on it and is an estimate.
-- On the ECO build the port budgets and the epoch loop were not measured
-  by the project's own scripts; sign-off's port and slack checks passed
-  there.
+- The top on the mended RTL (above). The next step is to keep the key
+  input registers clear of the budget reference on the hold side at the
+  tree stage, judged at the global route, before the top is routed,
+  signed off and given its ECO again.
+- The mean clock arrival from which the port budgets count is not yet
+  given as a figure in the integration notes (section 4), because it is to
+  come from the signed-off top of the mended RTL. `make port-budgets` now
+  reports it, and `make eco-checks` now includes the port budgets of the
+  ECO build; neither has run on a signed-off top since.
+- On the ECO build the epoch loop is not measured by the project's own
+  scripts; sign-off's slack check passed there.
 - The top's mirroring step after the tree follows the text of the scripts
   that the stage sources (run mirror_1): a change to such a script can
   change the rebuilt top, which then needs its own sign-off and ECO run.
@@ -193,9 +244,11 @@ size rows are described in `runs/targets.rst`, and the run in
   control mutants at the top; each is argued in `runs/bench_1_mutants.rst`
   to change no port.
 
-**RTL freeze.** The RTL is frozen at commit 3f82d9c, the RTL that both
-releases were made from. A later change to `rtl/` needs a reason from a
-report, a review or a failing test, named in its commit.
+**RTL freeze.** The RTL was frozen at commit 3f82d9c, the RTL that both
+releases were made from, and changed once since, at commit 93295e8, for
+the core reset that `make reset-access-fault` shows. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Layout of the repository
 
@@ -231,8 +284,10 @@ bash scripts/ci.sh
 
 It runs, and counts as tests: the lock check, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the four-state reset check
-(`scripts/four_state.sh`), the partition flow to placement with its own
-stop checks (`make ci-part`), the floorplan and scan target check of the
+(`scripts/four_state.sh`), the core reset swept over register accesses
+and its run on the hub before the mend (`make reset-access`, `make
+reset-access-fault`), the gate probe, the kit comparison, the partition
+flow to placement with its own stop checks (`make ci-part`), the floorplan and scan target check of the
 placed partition (`scripts/check_floorplan.sh`), `signoff run --early` on
 the placed partition, the top's synthesis and `signoff run --early` on its
 netlist. Misses stand in `signoff/pending`.
@@ -240,6 +295,8 @@ netlist. Misses stand in `signoff/pending`.
 `make release` runs every level to GDS, both ECOs, all four sign-off runs
 with their release bars, the own checks of both builds and the hand-off
 (`scripts/signoff_all.sh`), and takes about four hours; `make signoff` is
-the same without the release bars. `make help` lists the other entry
+the same without the release bars. After a change that moves the
+figures, `SIGNOFF_RECORD=1 make signoff` renews `runs/signoff.csv`, which
+a release run then compares with. `make help` lists the other entry
 points: each level's stages, the ECOs, the own checks and their planted
 faults.

@@ -507,7 +507,10 @@ top-level gates hang on the nearest trunk repeater.
 A partition clocks its registers its own insertion delay after its pin
 (299 ps at SS in the views), and the top's registers are set to that
 arrival. The hub gate's group, the largest, sets the target for the other
-groups, which get delay chains ahead of their gates. A chain ahead of the
+groups, which get delay chains ahead of their gates. The key input
+registers' group is aimed one stage ahead of the target (23 ps at SS,
+14 ps at FF), because the hold side of their inputs counts from the mean
+arrival and the global route's parasitics move the group later. A chain ahead of the
 top's trees or ahead of the partition feed then brings the top's mean
 arrival within half a stage (13 ps at SS) of the partitions'.
 

@@ -510,9 +510,9 @@ arrival. The hub gate's group, the largest, sets the target for the other
 groups, which get delay chains ahead of their gates. The key input
 registers' group is aimed one stage ahead of the target (23 ps at SS,
 14 ps at FF), because the hold side of their inputs counts from the mean
-arrival and the global route's parasitics move the group later. A chain ahead of the
-top's trees or ahead of the partition feed then brings the top's mean
-arrival within half a stage (13 ps at SS) of the partitions'.
+arrival and the global route's parasitics move the group later. A chain
+ahead of the top's trees or ahead of the partition feed then brings the
+top's mean arrival within half a stage (13 ps at SS) of the partitions'.
 
 Each level is timed alone from its own reference register, so the hold side
 of a boundary sees a clock term *T*. It is the late arrival at the

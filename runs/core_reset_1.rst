@@ -166,13 +166,38 @@ the budget reference. Neither build on this machine repeats run top_26
 byte for byte (the partition's ``6_final.odb`` and release 1.1's
 ``4_cts.odb`` differ), so the machine's own share is not measured.
 
-The next step is to keep the key input registers clear of the reference
-on the hold side at the tree stage, so that the global route's parasitics
-no longer call for hundreds of buffers at the pins, and to judge that at
-the global route before the top is routed, signed off and given its ECO
-again.
+5. Run core_reset_2: key input group ahead of the target
+=========================================================
 
-5. Not run or not checked
+Commit e927add aims the key input registers' gate group one delay stage
+(23 ps at SS, 14 ps at FF) ahead of the hub group's target in the tree's
+group balance (specification section 11.1). The group then took one
+stage fewer than in run core_reset_1 at both balance passes. Run
+core_reset_2 ran from run core_reset_1's placement in a scratch copy of
+the checkout whose ``flow/top/cts.tcl`` held the same change with other
+names and no comment, and was judged at the global route.
+
+.. table:: Global route with the key input group ahead of the target
+
+   ==================================================  ==============  ==============
+   Figure                                              core_reset_1    core_reset_2
+   ==================================================  ==============  ==============
+   hold WNS at SS before the global-route repair       -49.4 ps        -32.6 ps
+   hold TNS at SS before the global-route repair       -7,025.7 ps     -574.6 ps
+   endpoints failing hold there                        399             352
+   hold buffers of the first global-route repair       993             357
+   overflow after the first global route               1,022           0
+   setup WNS at SS at the end of the stage             -28.3 ps        +4.8 ps
+   hold WNS at SS and FF there                         +14.1, +7.8 ps  +7.5, +6.8 ps
+   ==================================================  ==============  ==============
+
+Run core_reset_2 went on towards the detailed route in the scratch copy
+when this record was written. The top is to be rebuilt from the committed
+flow, signed off and given its ECO again, and the port skew at the key
+input registers, which sign-off holds within 45.45 ps of the mean, is to
+be read then.
+
+6. Not run or not checked
 =========================
 
 * The top's detailed route, slew stage, final stage and GDS, the top's

@@ -196,6 +196,7 @@ top_27        acl_top  sign-off failed         -11.0   -11.0   -        0       
 clean_7       both     released, signed off    +5.3    0       +5.4     0         0     3,374     2721043 (46)
 core_reset_1  both     routing, stopped        -24.2   -27.9   +9.4     964       -     -         2eba7b8 (47)
 r11_grt_1     acl_top  global route            +14.1   0       +8.7     0         -     -         2721043 (48)
+core_reset_2  acl_top  global route            +4.8    0       +6.8     0         -     -         e927add (49)
 ============  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -327,6 +328,10 @@ still had 10,451 markers after the sixth pass, so it was stopped; timing
 and hold are the last pre-route round's (``runs/core_reset_1.rst``).
 (48) commit 2721043 built on the same machine to the global route for
 comparison, with no overflow; timing after the global route's repair.
+(49) the key input registers' clock group one stage ahead of the target,
+from run core_reset_1's placement, in a scratch copy with the same change
+to ``flow/top/cts.tcl``; no overflow, 357 hold buffers at the global route
+instead of 993.
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5

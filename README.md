@@ -55,8 +55,12 @@ folder (commit 2eba7b8 for every layout input; later commits change none).
   top_14), so it was stopped. The first hold repair on the global route
   added 993 buffers, mostly on the key input paths there, against 226
   when release 1.1's RTL was built on the same machine to the global
-  route (run r11_grt_1, no overflow). The top's ECO, the sign-off of both top configurations
-  and the own checks that read them have not run on the mended RTL.
+  route (run r11_grt_1, no overflow). Commit e927add aims the key input
+  registers' clock group one delay stage ahead of the target; from the
+  same placement its global route had no overflow and 357 such buffers
+  (run core_reset_2, judged at the global route). The top's route, its
+  ECO, the sign-off of both top configurations and the own checks that
+  read them have not run on the mended RTL.
 
 The signed-off top, its figures below and the hand-off views are
 therefore still those of release 1.1, built from the RTL before the mend.
@@ -221,10 +225,9 @@ size rows are described in `runs/targets.rst`, and the run in
   not stated.
 - The node memory has a typical timing view only, so every timing figure
   carries a 10% derate on it and is an estimate.
-- The top on the mended RTL (above). The next step is to keep the key
-  input registers clear of the budget reference on the hold side at the
-  tree stage, judged at the global route, before the top is routed,
-  signed off and given its ECO again.
+- The top on the mended RTL (above): to be rebuilt from commit e927add,
+  routed, signed off and given its ECO again, with the port skew at the
+  key input registers read against sign-off's 45.45 ps.
 - The mean clock arrival from which the port budgets count is not yet
   given as a figure in the integration notes (section 4), because it is to
   come from the signed-off top of the mended RTL. `make port-budgets` now

@@ -241,8 +241,14 @@ size rows are described in `runs/targets.rst`, and the run in
   The stage repeats byte for byte on unchanged scripts, and the top's
   slew and final stages run at six threads whatever `NUM_THREADS` is.
 - Never seen failing: the partition ECO route's retry after DRT-1231,
-  the slew stage's stop on router markers (FLW-0122) and the floorplan's
-  partition-instance stop (FLW-0020).
+  the slew stage's stop on router markers (FLW-0122), the floorplan's
+  partition-instance stop (FLW-0020) and the port budgets' stop on a clock
+  without an arrival.
+- The builds of this machine do not repeat release 1.1's databases byte
+  for byte: the partition's `6_final.odb` differs from run part_18's, with
+  every sign-off figure equal, and release 1.1's top differs from run
+  top_26's from its clock tree on (run r11_grt_1). The cause is not
+  known.
 - Mutants that survive: 1 of 30 at the partition, and 3 of 30 and 2 of 20
   control mutants at the top; each is argued in `runs/bench_1_mutants.rst`
   to change no port.

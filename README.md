@@ -246,8 +246,8 @@ size rows are described in `runs/targets.rst`, and the run in
   without an arrival.
 - The builds of this machine do not repeat release 1.1's databases byte
   for byte: the partition's `6_final.odb` differs from run part_18's, with
-  every sign-off figure equal, and release 1.1's top differs from run
-  top_26's from its clock tree on (run r11_grt_1). The cause is not
+  every sign-off figure equal, and release 1.1's top built here has a
+  `4_cts.odb` other than run top_26's (run r11_grt_1). The cause is not
   known.
 - Mutants that survive: 1 of 30 at the partition, and 3 of 30 and 2 of 20
   control mutants at the top; each is argued in `runs/bench_1_mutants.rst`

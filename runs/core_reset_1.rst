@@ -73,8 +73,8 @@ survivors (17, 21, 23, 103 and 109).
 ==========
 
 The machine's build folder was empty, so both levels were built again
-from commit 2eba7b8 (every later commit leaves the layout inputs as they
-are) at eight threads, the ECOs at four.
+from commit 2eba7b8 (of the later commits only e927add, section 5,
+changes a layout input) at eight threads, the ECOs at four.
 
 The partition's RTL did not change. Its flow gave a ``6_final.odb`` whose
 hash differs from run part_18's (``97a3d5d8546e`` against

@@ -42,7 +42,8 @@ The top's kit-update ECO now repairs hold to 15 ps, a margin of its own
 (specification section 16.5).
 
 Run core_reset_1 rebuilt both levels on the mended RTL from an empty build
-folder (commit 2eba7b8 for every layout input; later commits change none).
+folder, from commit 2eba7b8. Of the later commits only e927add changes a
+layout input, the top's clock tree stage (below).
 
 - The partition's RTL did not change. It was signed off again in both
   configurations, first with `--record` and then with the release bars
@@ -58,9 +59,9 @@ folder (commit 2eba7b8 for every layout input; later commits change none).
   route (run r11_grt_1, no overflow). Commit e927add aims the key input
   registers' clock group one delay stage ahead of the target; from the
   same placement its global route had no overflow and 357 such buffers
-  (run core_reset_2, judged at the global route). The top's route, its
-  ECO, the sign-off of both top configurations and the own checks that
-  read them have not run on the mended RTL.
+  (run core_reset_2, judged at the global route). No routed top, top ECO,
+  sign-off of either top configuration or own check that reads them has
+  been made on the mended RTL yet.
 
 The signed-off top, its figures below and the hand-off views are
 therefore still those of release 1.1, built from the RTL before the mend.

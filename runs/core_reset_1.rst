@@ -191,11 +191,21 @@ names and no comment, and was judged at the global route.
    hold WNS at SS and FF there                         +14.1, +7.8 ps  +7.5, +6.8 ps
    ==================================================  ==============  ==============
 
-Run core_reset_2 went on towards the detailed route in the scratch copy
-when this record was written. The top is to be rebuilt from the committed
-flow, signed off and given its ECO again, and the port skew at the key
-input registers, which sign-off holds within 45.45 ps of the mean, is to
-be read then.
+Run core_reset_2 went on in the scratch copy. Its three pre-route rounds
+kept the overflow at zero and ended at setup +12.5 ps at SS and hold
++10.1 ps at FF, with 56 pins over 192 ps (run core_reset_1: -24.2 ps,
++9.6 ps and 56 pins, with an overflow of 964). Its detailed route had
+18,300, 9,154 and 8,856 markers after its first three passes, fewer than
+run core_reset_1's 22,806, 13,212 and 13,079 but far from run top_14's
+2,841 after the second pass, and it was still routing when this record
+was written. The markers of both runs are spread over M2 to M5, short and
+end-of-line keep-out above all, so the west edge is not their only
+source. The next step is to see where the markers stand and to route
+release 1.1's RTL on this machine beside it (run r11_grt_1 stopped at
+the global route), before the top is rebuilt from the committed flow,
+signed off and given its ECO again. The port skew at the key input
+registers, which sign-off holds within 45.45 ps of the mean, is to be
+read then.
 
 6. Not run or not checked
 =========================

@@ -59,7 +59,8 @@ layout input, the top's clock tree stage (below).
   route (run r11_grt_1, no overflow). Commit e927add aims the key input
   registers' clock group one delay stage ahead of the target; from the
   same placement its global route had no overflow and 357 such buffers
-  (run core_reset_2, judged at the global route). No routed top, top ECO,
+  (run core_reset_2), but its detailed route still had 8,856 markers
+  after the third pass, spread over M2 to M5. No routed top, top ECO,
   sign-off of either top configuration or own check that reads them has
   been made on the mended RTL yet.
 
@@ -226,9 +227,11 @@ size rows are described in `runs/targets.rst`, and the run in
   not stated.
 - The node memory has a typical timing view only, so every timing figure
   carries a 10% derate on it and is an estimate.
-- The top on the mended RTL (above): to be rebuilt from commit e927add,
-  routed, signed off and given its ECO again, with the port skew at the
-  key input registers read against sign-off's 45.45 ps.
+- The top on the mended RTL (above). Its detailed route does not converge
+  as release 1.1's did; the next step is to find where its markers stand
+  and to route release 1.1's RTL on this machine beside it, before the top
+  is rebuilt, signed off and given its ECO again, with the port skew at
+  the key input registers read against sign-off's 45.45 ps.
 - The mean clock arrival from which the port budgets count is not yet
   given as a figure in the integration notes (section 4), because it is to
   come from the signed-off top of the mended RTL. `make port-budgets` now

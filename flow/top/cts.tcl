@@ -296,15 +296,6 @@ set stage_delay 26.0
 set stage_delay_fast 14.5
 set tolerance   8.0
 set chain_count 0
-
-# The key input registers take their hold budget from the mean arrival, so
-# their group is aimed one stage (23 ps at SS, 14 ps at FF) ahead of the
-# target. Aimed at the target, the global route's parasitics put it late
-# enough in run core_reset_1 that the hold repair added 993 buffers at the
-# key_data pins and overflowed the west edge; aimed ahead, it added 357
-# and the route had no overflow (run core_reset_2).
-set early_pattern u_key_input.input_*
-set early_lead    {SS 23.0 FF 14.0}
 set block [ord::get_db_block]
 
 proc group_means {groups {corner SS}} {
@@ -354,6 +345,18 @@ dict for {gate entry} $groups {
     set reference $gate
   }
 }
+
+# The key input registers take their hold budget from the mean arrival, so
+# their group is aimed one stage ahead of the target. Aimed at the target,
+# the global route's parasitics put it late enough in run core_reset_1
+# that the hold repair added 993 buffers at the key_data pins and
+# overflowed the west edge; aimed ahead, it added 357 and the route had no
+# overflow (run core_reset_2).
+set early_lead   {SS 23.0 FF 14.0}
+set early_groups [dict keys [dict filter $groups script {gate entry} {
+  expr {$gate ne "" && [llength [lsearch -all -glob [lindex $entry 1] u_key_input.input_*]]}
+}]]
+puts "Groups aimed ahead of the target: $early_groups"
 set means [group_means $groups]
 set target [dict get $means $reference]
 puts [format "Clock groups: %d, target %.1f ps from %s (%d flops)" [dict size $groups] $target $reference $largest]
@@ -561,14 +564,7 @@ estimate_parasitics -placement
 # Delay for early groups and less delay for late ones, outer gates first,
 # in rounds against the target measured again
 proc balance_groups {} {
-  global groups reference chains block early_pattern early_lead
-  set early_keys {}
-  dict for {gate value} $groups {
-    if {$gate ne "" && [llength [lsearch -all -inline -glob [lindex $value 1] $early_pattern]]} {
-      lappend early_keys $gate
-    }
-  }
-  puts "Groups aimed ahead of the target: $early_keys"
+  global groups reference chains block early_groups early_lead
   set depths [lsort -unique -integer [lmap gate [dict keys $groups] { gate_depth $groups $gate }]]
   for {set round 0} {$round < 4} {incr round} {
     set changed 0
@@ -617,7 +613,7 @@ proc balance_groups {} {
           set arrivals [pin_arrival clk [concat {*}$pins]]
           set error      [expr {$target - [lindex [dict get $arrivals SS] 1]}]
           set error_fast [expr {$target_fast - [lindex [dict get $arrivals FF] 1]}]
-          if {$key in $early_keys} {
+          if {$key in $early_groups} {
             set error      [expr {$error - [dict get $early_lead SS]}]
             set error_fast [expr {$error_fast - [dict get $early_lead FF]}]
           }

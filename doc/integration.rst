@@ -121,21 +121,20 @@ earlier than 63 ps after its clock reference, and its inputs may change
 the partition alone uses those figures, and flat timing of the block
 checks them on every boundary path.
 
-The mean arrival after the clock pin is a figure of each layout. ``make
-port-budgets`` reports it for the top of the frozen build and ``make
-eco-checks`` for that of the ECO build, at SS and FF. Counted from the
-clock edge at the pin, a key input must therefore arrive no later than
-that arrival plus 360 ps and stay until the arrival, and a result output
-changes no earlier than the arrival and is valid no later than the arrival
-plus 472 ps. The register port is read in the same way against
-``reg_clk``.
-
 The 360 ps input budget assumes that the parser's output registers abut the
 west edge, and leaves 522 ps from the pin to a key input register clocked
 at the mean arrival (909 ps less 360 ps and the 27 ps setup uncertainty).
 The 410 ps output budget leaves the block 472 ps from the mean arrival to
 the pin. ``key_ready`` leaves a register and is gated only by the
 synchronized core reset.
+
+Counted from the clock edge at the pin, a key input must therefore arrive
+no later than the mean arrival plus 360 ps and stay until the mean
+arrival, and a result output changes no earlier than the mean arrival. The
+register port is read in the same way against ``reg_clk``. The mean
+arrival after the pin is a figure of each layout: ``make port-budgets``
+reports it for the top of the frozen build and ``make eco-checks`` for
+that of the ECO build, at SS and FF.
 
 5. Drivers and Loads
 ====================

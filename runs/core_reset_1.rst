@@ -116,6 +116,13 @@ are listed below.
    markers after the detailed route's passes   22,806, 13,212, 13,079, 10,900, 10,623, 10,451
    ==========================================  =================
 
+The tool's lines at the end of the first global route, the last
+pre-route round and the detailed route's sixth pass were::
+
+  Total          6622518       1107004           16.72%            13 /  9 / 1022
+  Pre-route round 3 on the new routes: setup WNS at SS -24.2 ps, hold WNS at FF 9.6 ps, 56 pins over 192 ps
+  [INFO DRT-0199]   Number of violations = 10451.
+
 Every overflowing cell of both global routes lies in one 50 um square at
 the west edge (x below 50 um, y 150 to 200 um), where the 320
 ``key_data`` pins enter on M6 within 30 um (y 167.8 to 198.3 um). About
@@ -191,6 +198,14 @@ names and no comment, and was judged at the global route.
    hold WNS at SS and FF there                         +14.1, +7.8 ps  +7.5, +6.8 ps
    ==================================================  ==============  ==============
 
+The tool's lines of run core_reset_2's first global route and its
+repair, against run core_reset_1's (first line of each pair) were::
+
+  SS  setup_wns_ps   -46.3  setup_tns_ps    -132.8  hold_wns_ps   -49.4  hold_tns_ps   -7025.7
+  SS  setup_wns_ps   -46.5  setup_tns_ps    -171.1  hold_wns_ps   -32.6  hold_tns_ps    -574.6
+  [INFO RSZ-0032] Inserted 993 hold buffers.
+  [INFO RSZ-0032] Inserted 357 hold buffers.
+
 Run core_reset_2 went on in the scratch copy. Its three pre-route rounds
 kept the overflow at zero and ended at setup +12.5 ps at SS and hold
 +10.1 ps at FF, with 56 pins over 192 ps (run core_reset_1: -24.2 ps,
@@ -198,7 +213,14 @@ kept the overflow at zero and ended at setup +12.5 ps at SS and hold
 18,300, 9,154 and 8,856 markers after its first three passes, fewer than
 run core_reset_1's 22,806, 13,212 and 13,079 but far from run top_14's
 2,841 after the second pass, and it was still routing when this record
-was written. The markers of both runs are spread over M2 to M5, short and
+was written, and was then stopped. The picture ``core_reset_2_pre.png``
+shows its top at the pre-route stage, much as ``core_reset_1_pre.png``
+shows run core_reset_1's. The tool's lines of its third pass were::
+
+  Pre-route round 3 on the new routes: setup WNS at SS 12.5 ps, hold WNS at FF 10.1 ps, 56 pins over 192 ps
+  [INFO DRT-0199]   Number of violations = 8856.
+
+The markers of both runs are spread over M2 to M5, short and
 end-of-line keep-out above all, so the west edge is not their only
 source. The next step is to see where the markers stand and to route
 release 1.1's RTL on this machine beside it (run r11_grt_1 stopped at

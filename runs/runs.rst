@@ -362,8 +362,9 @@ The pictures top_eco_3.png and top_eco_4.png show the cells that the
 top's ECO added or changed in runs top_eco_3 and top_eco_4 (``make
 top-eco-picture``; run clean_7 drew the second again). The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
-same timing figures up to global route). The picture core_reset_1_pre.png shows
-run core_reset_1's top at the pre-route stage.
+same timing figures up to global route). The pictures core_reset_1_pre.png and
+core_reset_2_pre.png show runs core_reset_1's and core_reset_2's tops at
+the pre-route stage.
 
 Top flow checks
 ===============

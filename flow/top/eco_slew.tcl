@@ -2,10 +2,9 @@
 # eco_slew.tcl : clock trims and slew repair on the routed top
 # ============================================================================
 # The ECO route lays every net again, and a long net may then land on
-# lower layers than its repair assumed: in run top_16 three nets from hold
-# buffers at level 3's far corner to the turn register reached 366 ps
-# against 320 ps, with the capacitance unchanged. Pins still over the limit
-# on the final extraction get a buffer here. The clock is trimmed on the
+# lower layers than its repair assumed, so that its far pins break the slew
+# limit with the capacitance unchanged. Pins still over the limit on the
+# final extraction get a buffer here. The clock is trimmed on the
 # same extraction first, and only the touched nets are routed again,
 # incrementally.
 source flow/top/settings.tcl
@@ -36,17 +35,23 @@ puts "Pins over the slew limit: $slew_over, over the capacitance limit: $cap_ove
 # ----------------------------------------------------------------------------
 # Clock trims, repair and incremental route
 # ----------------------------------------------------------------------------
-# These parasitics read the register mean within 0.1 ps of sign-off's in
-# run top_22. The port goal leaves 10 ps of the 45.45 ps limit for the
-# route of the touched clock nets. The ungated chains' goal keeps the turn
-# and reset stages inside their hold-side clock terms, which need them
-# within 37 ps of the mean at SS and 7 ps at FF (run top_24). A full route
-# after this step had stalled in its 18th pass with 1,096 markers (run
-# top_23).
+# These parasitics read the register mean and the port registers' offsets
+# from it within a fraction of a ps of sign-off's. The port goal leaves 10
+# ps of the 45.45 ps limit for the route of the touched clock nets. The
+# ungated chains' goal keeps the turn and reset stages inside their
+# hold-side clock terms. Only the touched nets are routed again, since a
+# full route after this step does not converge.
+#
+# A register that captures a partition output has a hold-side clock term of
+# the to_top type, which the clock tree check reads as the register's late
+# offset from the mean plus 96 ps at SS and 43 ps at FF (run core_reset_3:
+# the partitions' reference stands before the mean, and on-chip variation
+# parts the two clock paths). The limits of 114 and 89 ps then allow 18 and
+# 46 ps after the mean; the late bound keeps 6 ps of them for the route.
 
 # The feed's swaps keep their wires: taken ahead of the signatures, they
-# leave no net touched. Run top_25 routed the swapped leaf's nets again,
-# which put the other leaf of that branch 1.4 ps later at FF.
+# leave no net touched. Routed again, the swapped leaf's nets would move the
+# other leaf of that branch too.
 set clock_changes [balance_feed_flavors {L SL R}]
 puts "Partition feed flavor swaps: $clock_changes"
 set masters [cell_masters]
@@ -59,10 +64,14 @@ global_route -start_incremental
 set stage_delays {SS 23.0 TT 17.4 FF 13.5}
 set port_nets [port_register_nets {key_valid key_data[*] key_tag[*]} \
   {key_ready res_valid res_rule[*] res_tag[*] res_error}]
-set port_changes [balance_clock_nets $port_nets port 35.0 BUFx8_ASAP7_75t_$vt_primary $stage_delays 5.0]
+set receivers [partition_receivers]
+set receiver_late {SS 12.0 FF 40.0}
+set port_changes [balance_clock_nets $port_nets port 35.0 BUFx8_ASAP7_75t_$vt_primary $stage_delays 5.0 \
+  $receivers $receiver_late]
 puts "Port register delay buffers added: [lindex $port_changes 0], taken out: [lindex $port_changes 1]"
 set chain_nets [ungated_chain_nets [concat {*}[dict values $port_nets]]]
-set chain_changes [balance_clock_nets $chain_nets chain 30.0 BUFx8_ASAP7_75t_$vt_primary $stage_delays 5.0]
+set chain_changes [balance_clock_nets $chain_nets chain 30.0 BUFx8_ASAP7_75t_$vt_primary $stage_delays 5.0 \
+  $receivers $receiver_late]
 puts "Ungated chain delay buffers added: [lindex $chain_changes 0], taken out: [lindex $chain_changes 1]"
 lappend clock_changes {*}$port_changes {*}$chain_changes
 
@@ -85,11 +94,10 @@ puts "New cells joined to their regions: [join_regions 20.0 $masters]"
 legalize_new $masters
 puts "Nets touched: [unroute_touched $before]"
 
-# The router stopped with DRT-1231 (pair_0_7_rsp_data[225]/SE without an
-# access point, on a net that no step here touched) in run core_reset_3.
-# A failed attempt lists such nets in the access file, and the next
-# attempt, in a new session (top.mk), routes them again with the touched
-# nets.
+# The incremental route can stop with DRT-1231 (a pin without an access
+# point) on a net that no step here touched. A failed attempt lists such
+# nets in the access file, and the next attempt, in a new session
+# (top.mk), routes them again with the touched nets.
 set access_file $build_dir/5_4_slew_access.txt
 if {[file exists $access_file]} {
   set handle [open $access_file]

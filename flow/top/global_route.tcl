@@ -25,8 +25,7 @@ set_routing_layers -clock  $min_clock_layer-$max_routing_layer
 # The partitions block M1 to M7 over 60% of the die, so the channels, the
 # spine and the columns keep most of their tracks: at 0.30 on every layer
 # the router was still removing overflow after six slow iterations, and
-# with 0.60 on M2 and 0.40 on M3 (run top_14) it had not removed it after
-# thirty.
+# with 0.60 on M2 and 0.40 on M3 it had not removed it after thirty.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
 
 # The nets of the worst tenth of the slack go first through congested
@@ -37,9 +36,9 @@ set critical_nets 10
 
 # The SDC chooses the register that the port budgets count from on the
 # parasitics loaded when it is read, so it is read again on each new global
-# route. Chosen on the placement estimate, run core_reset_2's reference came
-# 49 ps ahead of the mean arrival at SS on the global route, and the repairs
-# of this stage and the next put two more hold buffers on each key_data pin.
+# route. A reference chosen on the placement estimate can stand tens of ps
+# from the mean arrival on the global route, and the hold repairs of this
+# stage and the next would pad every key_data pin for that error.
 proc time_global_route {} {
   global sdc_file core_clock
   read_timed_constraints $sdc_file {estimate_parasitics -global_routing}
@@ -61,9 +60,9 @@ stage_reports 5_1_grt_before_repair
 # ----------------------------------------------------------------------------
 # The incremental router stopped on its own counter (GRT-0228, an edge
 # usage of 65534 against 3300) after a repair, so the whole design is routed
-# again after each round. In run top_12 a single round left hold at FF at
-# -25.5 ps on the new routes (from +10.0 ps before them), so rounds repeat
-# on the new routes until both corners meet, three at most.
+# again after each round. A single round can leave hold at FF tens of ps
+# short on the new routes, so rounds repeat on the new routes until both
+# corners meet, three at most.
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   set masters [cell_masters]

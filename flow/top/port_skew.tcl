@@ -6,13 +6,17 @@
 # ----------------------------------------------------------------------------
 # Sign-off holds every register on a port path within 5% of the period of
 # the mean clock arrival, at each corner. The tree is balanced on the
-# placement estimate, which in run top_22 read a 200 um clock wire to the
-# key input block 40 ps slower than extraction, and left its ungated
-# registers 62 ps early at SS. On the extraction, a clock net whose port
-# registers stand more than `goal` ps from the mean at a corner gets delay
-# buffers ahead of its loads when early. When late, the nearest delay
-# buffer of the tree that feeds its branch alone is taken out. The stage
-# counts are chosen for the worst register at every corner at once.
+# placement estimate, which can read a long clock wire tens of ps slower
+# than extraction. On the extraction, a clock net whose registers stand
+# outside their window at a corner gets delay buffers ahead of its loads
+# when early. When late, the nearest delay buffer of the tree that feeds
+# its branch alone is taken out. The window is `goal` ps either side of the
+# mean; a register that captures a partition output must also stand no
+# later than its `late` bound, which keeps its hold-side clock term within
+# the specification's to_top limit. The stage count is the fewest that
+# brings every register of the net inside its window at every corner at
+# once, since each stage also moves the hold and setup of the paths that
+# the registers capture and launch.
 proc port_register_nets {inputs outputs} {
   set block [ord::get_db_block]
   set pins {}
@@ -43,9 +47,8 @@ proc port_register_nets {inputs outputs} {
 
 # Registers on the ungated chains of the tree, by clock net. The chains
 # drive registers scattered over the die (reset stages, turn, key input
-# and pair flags), and on the extraction of run top_24 they stood 40 to 62
-# ps before the register mean at SS, against 3 ps on the placement
-# estimate that balanced them.
+# and pair flags), and their wires read later on the extraction than on the
+# placement estimate that balanced them.
 proc ungated_chain_nets {skip} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -72,6 +75,20 @@ proc port_offsets {names means} {
   return $offsets
 }
 
+# Top registers whose data pins a partition output reaches: the receiving
+# end of the to_top boundary
+proc partition_receivers {} {
+  set receivers [dict create]
+  foreach path [find_timing_paths -from [get_cells u_level*] -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set receivers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+    }
+  }
+  return $receivers
+}
+
 # Worst distance from the mean after a shift of `stages` stage delays
 proc port_miss {offsets stage_delays stages} {
   set worst 0.0
@@ -84,13 +101,41 @@ proc port_miss {offsets stage_delays stages} {
   return $worst
 }
 
+# How far the registers stand outside their window after a shift of
+# `stages` stage delays, at the worst corner: positive outside, zero or
+# less inside. The window is `goal` either side of the mean, and no later
+# than the bound of `late` at its corners.
+proc port_excess {offsets stage_delays stages goal late} {
+  set worst -1e9
+  dict for {corner range} $offsets {
+    set shift [expr {$stages * [dict get $stage_delays $corner]}]
+    lassign $range low high
+    set bound $goal
+    if {[dict exists $late $corner]} {
+      set bound [expr {min($goal, [dict get $late $corner])}]
+    }
+    set worst [expr {max($worst, -($low + $shift) - $goal, $high + $shift - $bound)}]
+  }
+  return $worst
+}
+
+# Least hold slack of the paths from some registers to the output ports,
+# which the hold repair after the trims does not mend
+proc port_launch_hold {names} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 10000 \
+                  -endpoint_path_count 10] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port] && [[[sta::sta_to_db_pin $start] getInst] getName] in $names} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
 # Least hold (min) or setup (max) slack at pins of a net's registers: the
 # data pins by default, the outputs for the paths that they launch. The
-# pin property is in the SDC's unit, ps, already. Scaled by 1e12 as if
-# in seconds, every positive slack read above 1e12 ps and the setup guard
-# below passed any stage: in run core_reset_3 two stages on a port net put
-# live_epoch[0] to sp_cmd_data[127] at -13.2 ps at SS in sign-off, from
-# +34.3 ps on this stage's extraction.
+# pin property is in the SDC's unit, ps, already.
 proc net_register_slack {net_name kind {patterns {D SI}}} {
   set worst 1e9
   foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
@@ -129,8 +174,9 @@ proc removable_delay {net_name} {
 }
 
 # `nets` maps a clock net to the registers that are measured on it, and
-# `label` names them in the log and the delay buffers
-proc balance_clock_nets {nets label goal master stage_delays margin} {
+# `label` names them in the log and the delay buffers. A net with a
+# register in `receivers` has the `late` bound too.
+proc balance_clock_nets {nets label goal master stage_delays margin receivers late} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set means [register_arrival clk]
@@ -139,21 +185,36 @@ proc balance_clock_nets {nets label goal master stage_delays margin} {
   set added 0
   dict for {net_name names} $nets {
     set offsets [port_offsets $names $means]
-    set miss [port_miss $offsets $stage_delays 0]
+    set bounds {}
+    if {[llength [lmap name $names { if {[dict exists $receivers $name]} { set name } else continue }]]} {
+      set bounds $late
+    }
+    set excess [port_excess $offsets $stage_delays 0 $goal $bounds]
     set line [format "%s registers on %-26s %3d: %s" $label $net_name [llength $names] \
       [join [lmap {corner range} $offsets { format "%s %+6.1f %+6.1f" $corner {*}$range }] ", "]]
-    if {$miss <= $goal} {
+    if {[llength $bounds]} {
+      append line " (partition receivers, late bound [join [dict values [dict map {corner bound} $bounds { format "%s %+.1f" $corner $bound }]] {, }])"
+    }
+    if {$excess <= 0} {
       continue
     }
+    # The fewest stages that bring every register inside its window, or
+    # failing that the count that leaves the least outside it
     set best 0
-    set best_miss $miss
-    for {set stages -1} {$stages <= 8} {incr stages} {
-      set after [port_miss $offsets $stage_delays $stages]
-      if {$stages != 0 && $after < $best_miss - 1.0} {
+    set best_excess $excess
+    foreach stages {1 -1 2 3 4 5 6 7 8} {
+      set after [port_excess $offsets $stage_delays $stages $goal $bounds]
+      if {$after <= 0} {
         set best $stages
-        set best_miss $after
+        set best_excess $after
+        break
+      }
+      if {$after < $best_excess - 1.0} {
+        set best $stages
+        set best_excess $after
       }
     }
+    set best_miss [port_miss $offsets $stage_delays $best]
     if {$best > 0} {
       # A later launch eats into setup on the paths that the registers
       # start, and a later capture into hold, which repair_moved_hold mends
@@ -199,6 +260,11 @@ proc balance_clock_nets {nets label goal master stage_delays margin} {
         puts "$line: taking out [$buffer getName] would leave setup at [format %.1f [expr {$setup - [dict get $stage_delays SS]}]] ps"
         continue
       }
+      set port_hold [expr {[port_launch_hold $names] - [dict get $stage_delays FF]}]
+      if {$port_hold < $margin} {
+        puts "$line: taking out [$buffer getName] would leave output hold at [format %.1f $port_hold] ps"
+        continue
+      }
       puts [format "%s: %s to come out, worst %.1f ps after" $line [$buffer getName] $best_miss]
       if {[$buffer getName] ni $removed} {
         lappend removed [$buffer getName]
@@ -227,10 +293,11 @@ proc balance_clock_nets {nets label goal master stage_delays margin} {
 # ----------------------------------------------------------------------------
 # Hold after the clock moves
 # ----------------------------------------------------------------------------
-# A branch that loses a delay buffer launches earlier too. In run top_23
-# the result registers behind _17211_ took the scan step from res_epoch[1]
-# to input_key[314]/SI 6.9 ps under hold at FF. Each end under the margin
-# at a loaded corner gets one delay cell ahead of its pin.
+# A branch that loses a delay buffer launches earlier too, so a scan step
+# after its registers can fall under hold, and a branch that gains one
+# captures later. Each end under the margin at a loaded corner gets one
+# delay cell ahead of its pin; output ports are left to the guard of the
+# trims, which take out no buffer that would put them under the margin.
 # An end that is still short after its cell gets another, in up to four
 # rounds.
 proc repair_moved_hold {margin delay_cell} {
@@ -267,10 +334,9 @@ proc repair_moved_hold {margin delay_cell} {
 # ----------------------------------------------------------------------------
 # Partition feed between adjacent levels
 # ----------------------------------------------------------------------------
-# The feed reached every partition clock pin within 0.4 ps on the placement
-# estimate. On the extraction of run top_24, levels 2 and 5 came 4.6 ps
-# after level 1 at FF, and the hold-side clock term from level 1 to level 2
-# read 17.1 ps against the 15 ps that the partition constraints allow. The
+# The feed reaches every partition clock pin within a fraction of a ps on
+# the placement estimate, but the extraction can part adjacent levels by a
+# few ps at FF, where the hold-side clock term between them has 15 ps. The
 # feed's leaves and branches take, one swap at a time, the flavor that
 # makes the worst term between adjacent levels least at FF. The three
 # flavors share footprint and pins, so the routing stands.

@@ -129,22 +129,22 @@ the pin. ``key_ready`` leaves a register and is gated only by the
 synchronized core reset.
 
 The mean arrival after the clock pin is a figure of each layout. For the
-signed-off layouts of run core_reset_3 it is:
+signed-off layouts of run clean_8 it is:
 
 .. table:: Mean clock arrival at the top's registers, after the pin
 
    ===========  ======  ============  ============
    Clock        Corner  Frozen build  ECO build
    ===========  ======  ============  ============
-   ``clk``      SS      682.6 ps      695.9 ps
-   ``clk``      FF      417.0 ps      425.4 ps
+   ``clk``      SS      682.3 ps      695.6 ps
+   ``clk``      FF      416.9 ps      425.2 ps
    ``reg_clk``  SS      85.8 ps       86.3 ps
    ``reg_clk``  FF      51.0 ps       51.2 ps
    ===========  ======  ============  ============
 
 Counted from the clock edge at the pin, a key input must therefore arrive
-no later than the mean arrival plus 360 ps (1,042.6 ps after the ``clk``
-pin at SS on the frozen build) and stay until the mean arrival (417.0 ps
+no later than the mean arrival plus 360 ps (1,042.3 ps after the ``clk``
+pin at SS on the frozen build) and stay until the mean arrival (416.9 ps
 at FF), and a result output changes no earlier than the mean arrival. The
 register port is read in the same way against ``reg_clk``. ``make
 port-budgets`` reports the arrival for the frozen build and ``make
@@ -199,51 +199,49 @@ the frozen build, so the LEF abstracts of both builds are equal.
 The ECO changed the instances below against the frozen database of each
 level. A change is an added, removed or resized instance or a swap to
 another flavor, and the limit is under 6% of the level's logic instances.
-The partition's figures are those of run core_reset_1, equal to release
-1.1's, and the top's those of run core_reset_3, on the mended RTL.
+The figures are those of run clean_8; the partition's equal release
+1.1's.
 
 .. table:: Instances changed by the kit-update ECO
 
    ==========  ===============  =========================  ==================  =============
    Level       Logic instances  Changed                    Share               Run
    ==========  ===============  =========================  ==================  =============
-   acl_part    22,468           195 flavor swaps, 7 drive  0.899%              core_reset_1
+   acl_part    22,468           195 flavor swaps, 7 drive  0.899%              clean_8
                                 buffers for slew
-   acl_top     22,159           238 flavor swaps, 1 hold   1.083%              core_reset_3
+   acl_top     22,155           238 flavor swaps, 1 hold   1.083%              clean_8
                                 buffer, 1 clock buffer
    ==========  ===============  =========================  ==================  =============
 
 On the updated kit the partition's setup slack at SS is +6.49 ps and the
 top's +10.78 ps, and hold at FF is +0.98 ps and +15.02 ps (sign-off).
 Flat timing across both levels gives +0.98 ps of hold at FF at worst,
-inside a partition, and +8.57 ps across a boundary. The added clock
-buffer delays the key input registers; the port skew at FF is 22.2 ps
-against 45.45 ps.
+inside a partition, and +8.56 ps across a boundary. The added clock
+buffer delays the key input registers; the port skew at FF is 22.7 ps
+against 45.45 ps. ``make eco-checks`` measures the port budgets on the
+updated kit as ``make port-budgets`` does on the frozen build: the key
+inputs keep +20.5 ps of setup at SS and +20.4 ps of hold at FF, and every
+other group more.
 
 9. Open Items
 =============
 
 Release 1.1 is commit 2721043; release 1.0 (commit 5def612) is the
-previous release. Release run clean_7 (``make release`` from a clean
-checkout) signed off both levels of both builds with the release bars,
-passed every own check and wrote and read back the hand-off views of both
-builds. The hub's RTL changed after it, for a core reset that meets a
-register access (interface document, section 2.1). On that RTL the
-partition was signed off in both configurations with the release bars
-(run core_reset_1), and the top of both builds with ``--record`` (run
-core_reset_3, ``SIGNOFF PASS`` at ``acl_top`` and ``acl_top_eco``, every
-corner and both modes); the hand-off views of both builds are written and
-read back from these layouts. No release run has been made on it. Against
-release 1.0, the block of run core_reset_3 holds 14,894 hold delay cells
-instead of 42,925 and 201,903 standard cells instead of 230,600, and the
-views of both levels change with them; the pins, outlines, clocks and the
-block's port budgets are unchanged. The items below are open.
+previous release. The hub's RTL changed after release 1.1, for a core
+reset that meets a register access (interface document, section 2.1).
+Run clean_8 (``make signoff`` from a clean checkout of commit f35a51e)
+signed off both levels of both builds on that RTL, passed every own check
+and wrote and read back the hand-off views of both builds; no release run
+has been made on it. The block of run clean_8 holds 14,893 hold delay
+cells and 201,899 standard cells (release 1.0: 42,925 and 230,600),
+and the views of both levels change with them; the pins, outlines,
+clocks and the block's port budgets are unchanged. The items below are
+open.
 
 * The IR-drop check feeds the M9 grid from bump positions that the project
   assumed (``scripts/bumps.py``, one bump per rail on a 43.2 um grid);
   the chip's real bump plan is not stated.
 * The memory has a typical timing view only (section 2).
-* The port budgets were measured per group on the frozen build only;
-  on the ECO build sign-off's port check passed them (section 8).
 * The spine's hold-side clock term between the top and the partitions is
-  41.1 ps at FF on the ECO build, against a limit of 42 ps.
+  the closest to its limit on the ECO build: 40.8 ps at FF against 42 ps
+  (run clean_8, ``make eco-checks``; 37.8 ps on the frozen build).

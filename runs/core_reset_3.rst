@@ -156,7 +156,8 @@ new layout was ready.
 
 With the guard reading ps (commit 6410eee), the slew stage took one stage
 on ``clock_tree_0_net`` and on ``clock_tree_1_net`` and two on
-``clock_tree_3_net``, which holds ``res_tag[9]`` alone (tool's lines)::
+``clock_tree_3_net``, which holds ``u_key_input.input_valid`` alone
+(tool's lines)::
 
   port registers on clock_tree_0_net             8: SS  -44.9  -43.7, TT  -20.5  -19.2, FF   -6.8   -5.4 (capture hold 1.5 ps after): +1 stages, worst 21.9 ps after
   port registers on clock_tree_1_net             9: SS  -46.0  -45.7, TT  -21.3  -21.0, FF   -7.4   -7.0 (capture hold 0.5 ps after): +1 stages, worst 23.0 ps after
@@ -207,13 +208,22 @@ The clock tree check's miss::
   fail: SS: hold-side clock term of to_top is 129.4 ps, over its limit of 114.0 ps (u_level7 -> res_tag[9]$_DFF_P_ at u_level7/out_tag[9])
   CLOCK-TREE FAIL
 
-``res_tag[9]`` is the one register of ``clock_tree_3_net``. The slew
-stage read it 47.0 ps before the register mean at SS and gave it two
-trim stages (about 53 ps at SS on sign-off's extraction); sign-off then
-read it 33.3 ps after the mean, its worst port register at SS. One stage
-would have left it near the mean on either reading, and the term about
-25 ps lower, under its limit. The stage chooses the number of stages with the least
-miss, not the fewest that reach its goal of 35 ps. Sign-off's hold check
+The first version of this record put the miss on the two trim stages of
+``clock_tree_3_net`` and took ``res_tag[9]`` for that net's one register.
+Both were wrong: that net holds ``u_key_input.input_valid``, and the slew
+stage trimmed no register of the result. The clock tree check's own
+record (``build/hier/clock/SS.tsv``) and the routed database, read
+afterwards, show the cause. All 37 result registers (``res_rule``,
+``res_tag``, ``res_epoch``, ``res_error``) sit behind clock gate
+``_17044_`` on ``clock_tree_327_net`` to ``clock_tree_329_net``, and
+every one of them has a to_top term of 125.5 to 129.4 ps at SS. The next
+worst receivers, the ``pair_0_7_rsp_data`` registers, read 88.4 ps. On
+the slew stage's extraction those nets stood 30.0 to 33.5 ps after the
+register mean at SS and within 2 ps of it at FF. That is inside the port
+goal of 35 ps, so the stage left them as they were: it never judged a
+register against its hold-side clock term. The term reads as the late
+offset from the mean plus 96 ps at SS and 43 ps at FF, so the limit of
+114 ps allows about 18 ps after the mean at SS. Sign-off's hold check
 and flat timing pass on that boundary (+21.05 ps at SS across a
 boundary), so the miss is of the partition's hold-side budget, which a
 chip that times the partition alone would rely on. It stands in

@@ -131,9 +131,10 @@ fitted clock wire estimate with its partition feed at the centres of its
 loads (``runs/clock_feed_1.rst``, ``runs/top_22_port_skew.rst``), its
 slew stage on the extraction was given clock trims (run top_26,
 ``runs/top_25_clock_terms.rst``), and its ECO was redone (run
-top_eco_4). Release 1.1 is commit 2721043, which pins the top's slew and
-final stages at six threads as run top_26 ran them; its release run
-clean_7 (``runs/clean_7_release.rst``) rebuilt those runs from a clean
+top_eco_4). Release 1.1 is commit 2721043, whose make files ask for six
+threads on the command line of the top's slew and final stages (the
+common session script sets the count from ``NUM_THREADS``, so the request
+has no effect); its release run clean_7 (``runs/clean_7_release.rst``) rebuilt those runs from a clean
 checkout.
 
 Top runs
@@ -198,6 +199,8 @@ core_reset_1  both     routing, stopped        -24.2   -27.9   +9.4     964     
 r11_grt_1     acl_top  global route            +14.1   0       +8.7     0         -     -         2721043 (48)
 core_reset_2  acl_top  global route            +4.8    0       +6.8     0         -     -         e927add (49)
 core_reset_3  acl_top  signed off              +10.7   0       +7.4     0         0     3,377     6410eee (50)
+core_reset_4  acl_top  slew stage, trials      +10.7   0       +4.6     0         0     -         f35a51e (51)
+clean_8       both     signed off              +10.7   0       +4.6     0         0     3,376     f35a51e (52)
 ============  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -339,6 +342,15 @@ failed setup by 13.2 ps after the slew stage's port trims, whose guard
 read slack in the wrong unit; with that mended, ``SIGNOFF PASS acl_top``
 with ``--record``; the clock tree check fails on one hold-side term
 (``runs/core_reset_3.rst``).
+(51) the mended slew stage (a late bound for registers that capture a
+partition output, the fewest trim stages) on run core_reset_3's build:
+timing-only sign-off of both top builds, the clock tree check passes on
+both (to_top 102.2 ps and 91.0 ps at SS), the ECO 240 changed instances;
+trials, not sign-off runs (``runs/clean_8_make_signoff.rst``).
+(52) ``make signoff`` from a clean checkout, with ``--record``: 26 of 26
+steps passed, ``SIGNOFF PASS`` at ``acl_part``, ``acl_top``,
+``acl_part_eco`` and ``acl_top_eco``; timing is the frozen top's
+sign-off (``runs/clean_8_make_signoff.rst``).
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -359,17 +371,19 @@ top_25_clock_terms.rst (runs top_25, top_26 and top_eco_4),
 top_slew_2.rst (run top_slew_2), top_27_spine_drivers.rst (run
 top_27), clean_7_release.rst (run clean_7), core_reset_1.rst (runs
 core_reset_1, r11_grt_1 and core_reset_2), core_reset_3.rst (run
-core_reset_3). Run scan_order_1 has the
+core_reset_3), clean_8_make_signoff.rst (runs core_reset_4 and clean_8). Run scan_order_1 has the
 record *Run scan_order_1: scan chains ordered by clock leaf*, and run
 top_gates_1 the record *Run top_gates_1: one delay line for the top's
 clock gate groups*. The picture
 top_16_clock.png shows
 run top_16's clock cells (``make top-clock-picture``), and
-top_24_clock.png, top_26_clock.png and core_reset_3_clock.png those of
-runs top_24, top_26 and core_reset_3.
+top_24_clock.png, top_26_clock.png, core_reset_3_clock.png and
+clean_8_clock.png those of runs top_24, top_26, core_reset_3 and clean_8.
 The pictures top_eco_3.png and top_eco_4.png show the cells that the
 top's ECO added or changed in runs top_eco_3 and top_eco_4 (``make
-top-eco-picture``; run clean_7 drew the second again). The picture
+top-eco-picture``; run clean_7 drew the second again), and
+core_reset_3_eco.png and clean_8_eco.png those of runs core_reset_3 and
+clean_8. The picture
 top_place.png shows run top_14, whose placement run top_15 repeated (the
 same timing figures up to global route). The pictures core_reset_1_pre.png and
 core_reset_2_pre.png show runs core_reset_1's and core_reset_2's tops at

@@ -186,14 +186,17 @@ proc balance_clock_nets {nets label goal master stage_delays margin receivers la
   dict for {net_name names} $nets {
     set offsets [port_offsets $names $means]
     set bounds {}
-    if {[llength [lmap name $names { if {[dict exists $receivers $name]} { set name } else continue }]]} {
-      set bounds $late
+    foreach name $names {
+      if {[dict exists $receivers $name]} {
+        set bounds $late
+        break
+      }
     }
     set excess [port_excess $offsets $stage_delays 0 $goal $bounds]
     set line [format "%s registers on %-26s %3d: %s" $label $net_name [llength $names] \
       [join [lmap {corner range} $offsets { format "%s %+6.1f %+6.1f" $corner {*}$range }] ", "]]
     if {[llength $bounds]} {
-      append line " (partition receivers, late bound [join [dict values [dict map {corner bound} $bounds { format "%s %+.1f" $corner $bound }]] {, }])"
+      append line " (partition receivers, late bound [join [lmap {corner bound} $bounds { format "%s %+.1f" $corner $bound }] ", "])"
     }
     if {$excess <= 0} {
       continue

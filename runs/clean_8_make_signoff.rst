@@ -123,8 +123,8 @@ clean_8 below is the run of record.
 ==================================================
 
 Run clean_8 cloned commit f35a51e into an empty folder, with the locked
-limits beside the checkout, a build folder linked to an empty folder under
-``/var/cache`` and an empty home, and ran::
+limits beside the checkout, a build folder linked to an empty folder
+outside the checkout and an empty home, and ran::
 
   env HOME=(empty folder) NUM_THREADS=8 SIGNOFF_RECORD=1 make signoff
 
@@ -248,3 +248,18 @@ comparing, and no configuration was held to its release bars. ``make
 model`` is not part of ``make signoff`` and did not run. The GDS files were
 checked by sign-off's own DRC and layout checks and not by the kit's decks
 outside it. The hand-off views were not compared with earlier runs'.
+
+8. Run core_reset_5: the slew stage's code simplified
+=====================================================
+
+After run clean_8, commit 845cbe2 wrote two lines of
+``balance_clock_nets`` (``flow/top/port_skew.tcl``) more plainly: the test
+whether a net holds a partition receiver is a loop that stops at the first
+one, and the late bound is printed from the list itself. ``make top-gds``
+at eight threads on run core_reset_4's build (with ``-o`` on the global
+route's stamp, as in section 3) ran the slew stage again. It printed the
+same trim lines, stopped once on DRT-1231 and routed on its second attempt
+with no marker, and its ``5_4_slew.odb`` (``dc6ee4f1bf78``) equals run
+clean_8's byte for byte. The final stage's content stamp was then
+unchanged, so make did not run it again: the signed-off databases of run
+clean_8 are those of the simplified code.

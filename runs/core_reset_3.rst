@@ -211,23 +211,14 @@ The clock tree check's miss::
 The first version of this record put the miss on the two trim stages of
 ``clock_tree_3_net`` and took ``res_tag[9]`` for that net's one register.
 Both were wrong: that net holds ``u_key_input.input_valid``, and the slew
-stage trimmed no register of the result. The clock tree check's own
-record (``build/hier/clock/SS.tsv``) and the routed database, read
-afterwards, show the cause. All 37 result registers (``res_rule``,
-``res_tag``, ``res_epoch``, ``res_error``) sit behind clock gate
-``_17044_`` on ``clock_tree_327_net`` to ``clock_tree_329_net``, and
-every one of them has a to_top term of 125.5 to 129.4 ps at SS. The next
-worst receivers, the ``pair_0_7_rsp_data`` registers, read 88.4 ps. On
-the slew stage's extraction those nets stood 30.0 to 33.5 ps after the
-register mean at SS and within 2 ps of it at FF. That is inside the port
-goal of 35 ps, so the stage left them as they were: it never judged a
-register against its hold-side clock term. The term reads as the late
-offset from the mean plus 96 ps at SS and 43 ps at FF, so the limit of
-114 ps allows about 18 ps after the mean at SS. Sign-off's hold check
-and flat timing pass on that boundary (+21.05 ps at SS across a
-boundary), so the miss is of the partition's hold-side budget, which a
-chip that times the partition alone would rely on. It stands in
-``signoff/pending``; the slew stage is not changed in this run.
+stage trimmed no result register. The cause, the 37 result registers
+behind clock gate ``_17044_`` standing 30 to 33.5 ps after the register
+mean at SS, is traced in ``runs/clean_8_make_signoff.rst`` (section 1).
+Sign-off's hold check and flat timing pass on that boundary (+21.05 ps at
+SS across a boundary), so the miss is of the partition's hold-side budget,
+which a chip that times the partition alone would rely on. It stood in
+``signoff/pending`` until run clean_8; the slew stage was not changed in
+this run.
 
 8. Weaknesses seen and not mended
 =================================

@@ -201,6 +201,7 @@ core_reset_2  acl_top  global route            +4.8    0       +6.8     0       
 core_reset_3  acl_top  signed off              +10.7   0       +7.4     0         0     3,377     6410eee (50)
 core_reset_4  acl_top  slew stage, trials      +10.7   0       +4.6     0         0     -         f35a51e (51)
 clean_8       both     signed off              +10.7   0       +4.6     0         0     3,376     f35a51e (52)
+core_reset_5  acl_top  slew stage, repeated    -       -       -        0         0     -         845cbe2 (53)
 ============  =======  ======================  ======  ======  =======  ========  ====  ========  ===========
 
 Notes: (2) at iteration 1,410, where the run was stopped; (3) the flow of
@@ -351,6 +352,9 @@ trials, not sign-off runs (``runs/clean_8_make_signoff.rst``).
 steps passed, ``SIGNOFF PASS`` at ``acl_part``, ``acl_top``,
 ``acl_part_eco`` and ``acl_top_eco``; timing is the frozen top's
 sign-off (``runs/clean_8_make_signoff.rst``).
+(53) the slew stage again after its code was simplified: ``5_4_slew.odb``
+equal to run clean_8's byte for byte (``runs/clean_8_make_signoff.rst``,
+section 8).
 
 Run records: top_1_regions.rst (runs top_1 to top_3),
 top_4_test_controls.rst (run top_4), top_5_reset_tree.rst (runs top_5
@@ -371,7 +375,7 @@ top_25_clock_terms.rst (runs top_25, top_26 and top_eco_4),
 top_slew_2.rst (run top_slew_2), top_27_spine_drivers.rst (run
 top_27), clean_7_release.rst (run clean_7), core_reset_1.rst (runs
 core_reset_1, r11_grt_1 and core_reset_2), core_reset_3.rst (run
-core_reset_3), clean_8_make_signoff.rst (runs core_reset_4 and clean_8). Run scan_order_1 has the
+core_reset_3), clean_8_make_signoff.rst (runs core_reset_4, clean_8 and core_reset_5). Run scan_order_1 has the
 record *Run scan_order_1: scan chains ordered by clock leaf*, and run
 top_gates_1 the record *Run top_gates_1: one delay line for the top's
 clock gate groups*. The picture

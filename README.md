@@ -42,7 +42,10 @@ SIGNOFF PASS acl_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, 
 SIGNOFF PASS acl_top_eco: 31 passed; not applicable: antenna, rebuilt, record
 ```
 
-The commits after f35a51e change documents and run records only.
+The commits after f35a51e change documents and run records, and commit
+845cbe2 writes two lines of the slew stage more plainly; the slew stage
+run again on that code gave the same database byte for byte (run
+core_reset_5).
 
 Release 1.1 is commit 2721043 (run clean_7, `make release`,
 `runs/clean_7_release.rst`). The RTL changed once after it, at commit
@@ -102,9 +105,10 @@ figure of the RTL and bench, which the ECO does not change.
 | Scan shift, every chain | all pass | 4 partition and 20 top chains pass | 4 partition and 20 top chains pass | `make scan-shift`, `make eco-checks` |
 | Protocol models (`make model`) | no error | both pass, 2.6 M and 16 k states (commit 440c3d5, not part of `make signoff`) | same RTL | `make model` |
 
-(1) The partition instances' boxes in the routed top: the floorplan sets
-7.56 and 10.80 um, and the partitions sit up to 72 nm off that, on the
-routing tracks.
+(1) The partition instances' boxes in the routed top, as the picture
+session of `make top-eco-picture` wrote them on run clean_8's build: the
+floorplan sets 7.56 and 10.80 um, and the partitions sit up to 72 nm off
+that, on the routing tracks.
 
 The sources of each figure and the checks behind the budget, loop and
 size rows are described in `runs/targets.rst`, and the run in

@@ -27,7 +27,7 @@ include flow/part/part.mk
 # ----------------------------------------------------------------------------
 # Protocol models and checks outside the flow
 # ----------------------------------------------------------------------------
-.PHONY: model four-state reset-access reset-access-fault floorplan-check floorplan-check-fault ci signoff
+.PHONY: model four-state reset-access reset-access-fault port-reset port-reset-fault floorplan-check floorplan-check-fault ci signoff
 model:
 	bash model/murphi/run.sh
 
@@ -48,6 +48,25 @@ reset-access-fault:
 	  > build/faults/reset_access.txt 2>&1 || true
 	tail -n 7 build/faults/reset_access.txt
 	test $$(grep -cE '^(alloc|retire|write|commit|read_id): FAIL \([0-9]+ s\)' build/faults/reset_access.txt) -eq 5
+
+# Register-port reset across a withheld RETIRE and a withheld second
+# COMMIT. Each fault run takes the hub with one of the three drops of a
+# withheld request undone, on which that test must fail by its own verdict.
+port-reset:
+	scripts/port_reset.sh
+
+port-reset-fault:
+	@mkdir -p build/faults
+	@for fault in hub_hold_stuck:retire hub_commit_stuck:commit hub_commit_request:commit; do \
+	  patch_name=$${fault%:*}; test_name=$${fault#*:}; \
+	  rm -rf build/faults/port_reset_rtl; \
+	  cp -r rtl build/faults/port_reset_rtl; \
+	  patch -s -d build/faults/port_reset_rtl -p2 < tests/faults/$$patch_name.patch || exit 1; \
+	  PORT_RESET_OUT=build/faults/port_reset_$$patch_name scripts/port_reset.sh build/faults/port_reset_rtl \
+	    > build/faults/port_reset_$$patch_name.txt 2>&1; \
+	  grep -E '^[a-z]+_[0-9.]+: ' build/faults/port_reset_$$patch_name.txt | sed "s/^/$$patch_name /"; \
+	  test $$(grep -cE "^$${test_name}_[0-9.]+: FAIL \([0-9]+ s\) $$test_name: trial" build/faults/port_reset_$$patch_name.txt) -eq 2 || exit 1; \
+	done
 
 floorplan-check: $(PART_BUILD)/3_place.odb
 	scripts/check_floorplan.sh $(PART_BUILD)/3_place.odb
@@ -75,4 +94,4 @@ signoff:
 release:
 	SIGNOFF_RELEASE=1 scripts/signoff_all.sh
 
-HELP_TARGETS += model four-state reset-access reset-access-fault floorplan-check floorplan-check-fault ci signoff release
+HELP_TARGETS += model four-state reset-access reset-access-fault port-reset port-reset-fault floorplan-check floorplan-check-fault ci signoff release

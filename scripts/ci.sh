@@ -38,6 +38,8 @@ step top_function   signoff run signoff/acl_top.toml  -j "$threads" --only lock,
 step four_state     scripts/four_state.sh
 step reset_access   make reset-access
 step reset_fault    make reset-access-fault
+step port_reset     make port-reset
+step port_fault     make port-reset-fault
 step gate_probe     make gate-probe
 step kit_update     make kit-update-check
 

@@ -127,6 +127,11 @@ size rows are described in `runs/targets.rst`, and the run in
 - A core reset that meets a register access no longer repeats it or
   corrupts the core's state (`make reset-access`; `make
   reset-access-fault` shows the hub before the mend failing).
+- A RETIRE or second COMMIT withheld behind a commit and abandoned by a
+  register-port reset runs in full or not at all, and leaves the hub idle
+  for the next access (`make port-reset`; `make port-reset-fault` shows
+  its tests failing on hubs that keep the withheld request,
+  `runs/port_reset_1.rst`).
 - The kit-update ECO changed 202 of 22,468 partition instances (0.899%:
   195 flavor swaps, 7 drive buffers) and 240 of 22,155 top instances
   (1.083%: 238 flavor swaps, a hold buffer and a clock buffer), against
@@ -204,7 +209,7 @@ its commit.
 | `rtl/`        | SystemVerilog RTL, one module per file                           |
 | `tb/`         | self-checking testbench, macro and clock-gate models, `pending`  |
 | `model/`      | reference model, case generator, Murphi protocol models          |
-| `tests/`      | generated cases, four-state bench, planted faults                |
+| `tests/`      | generated cases, own benches, planted faults                     |
 | `constraints/`| SDC of each level, both modes in one file                        |
 | `flow/`       | Yosys and OpenROAD scripts, one per stage, and make fragments    |
 | `eco/`        | kit update derived at build time, its check and cost estimate    |
@@ -233,7 +238,9 @@ It runs, and counts as tests: the lock check, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the four-state reset check
 (`scripts/four_state.sh`), the core reset swept over register accesses
 and its run on the hub before the mend (`make reset-access`, `make
-reset-access-fault`), the gate probe, the kit comparison, the partition
+reset-access-fault`), the register-port reset over withheld requests and
+its runs on three faulty hubs (`make port-reset`, `make
+port-reset-fault`), the gate probe, the kit comparison, the partition
 flow to placement with its own stop checks (`make ci-part`), the floorplan and scan target check of the
 placed partition (`scripts/check_floorplan.sh`), `signoff run --early` on
 the placed partition, the top's synthesis and `signoff run --early` on its

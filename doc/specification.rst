@@ -852,18 +852,18 @@ routed netlists.
 
 A withheld request that a register-port reset abandons is tested by a bench
 of its own (``make port-reset``), because the testbench above abandons no
-withheld request. Under full key traffic it commits, then writes a RETIRE or a second
-COMMIT, and drops the request with ``reg_rst_n`` one to eight ``reg_clk``
-cycles after raising it, over 16 trials. The first access after the reset,
-an ID read, must be answered as itself. The request must have run in full
-or not at all, as STATUS shows after the fold for the COMMIT and the next
-ALLOC shows for the RETIRE, and every accepted key must give one result.
-Each run must see both outcomes. ``clk`` runs at 1.2 and 1.5 ns, because at
-909 ps no trial of either test dropped its request. The hub released it
-before a reset that follows the request reached the core. ``make port-reset-fault`` runs the bench on three
-hubs that each lose one step of the drop, the return to idle from the
-RETIRE's or the COMMIT's wait, or the withdrawal of the commit request, and
-each must fail its test.
+withheld request. Under full key traffic it commits, then writes a RETIRE or
+a second COMMIT, and drops the request with ``reg_rst_n`` one to eight
+``reg_clk`` cycles after raising it, over 16 trials. The first access after
+the reset, an ID read, must be answered as itself. The request must have run
+in full or not at all, as STATUS shows after the fold for the COMMIT and the
+next ALLOC shows for the RETIRE, and every accepted key must give one
+result. Each run must see both outcomes. ``clk`` runs at 1.2 and 1.5 ns,
+because at 909 ps no trial of either test dropped its request. The hub
+released it before a reset that follows the request reached the core. ``make
+port-reset-fault`` runs the bench on three hubs that each lose one step of
+the drop, the return to idle from the RETIRE's or the COMMIT's wait, or the
+withdrawal of the commit request, and each must fail its test.
 
 The testbench sees only the ports. Internal invariants are bound into all
 twelve runs beside it by a probe (``make gate-probe``), which also checks
